@@ -19,6 +19,21 @@ module gsd_reset_sync (
     end
   end
 
-  assign rst_n_out = test_mode ? arst_n : stage2;
+  // Test bypass built from kit cells. Left to synthesis, the multiplexer was mapped with a
+  // redundant term (arst_n OR stage2) that joined the raw reset to the output with test_mode low.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_select_n (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (arst_n),
+    .B1 (test_mode_n),
+    .B2 (stage2),
+    .Y  (rst_n_out)
+  );
 
 endmodule

@@ -25,7 +25,7 @@ bench_json = $(shell python3 -c 'import json,sys; d=json.load(open("$(BENCH_JSON
 
 BENCH_RTL := $(call bench_json,d["files"])
 BENCH_TB := tb/gsd_tb_pkg.sv tb/gsd_cluster_tb.sv
-BENCH_CELLS := tb/cells/icg_model.sv
+BENCH_CELLS := tb/cells/icg_model.sv tb/cells/inv_model.sv tb/cells/ao22_model.sv
 BENCH_DATA := tests/cases/fp32_add.hex tests/cases/bf16_add.hex
 BENCH_SOURCES := $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB)
 

@@ -1,4 +1,6 @@
 tb/cells/icg_model.sv
+tb/cells/inv_model.sv
+tb/cells/ao22_model.sv
 -y rtl
 +libext+.sv
 rtl/gsd_cluster.sv
