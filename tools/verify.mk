@@ -71,6 +71,7 @@ equiv-cluster-bad: $(VERIFY)/rtl.f
 xcheck:
 	mkdir -p $(VERIFY)/xcheck
 	{ echo -nospecify; echo -v $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v; \
+		echo -v $(CELL_MODEL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v; echo -v $(CELL_MODEL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v; \
 		printf '%s\n' $(VERIFY_RTL) tb/xcheck_tb.sv; } > $(VERIFY)/xcheck/files.f
 	time $(call verify_simulate,$(VERIFY)/xcheck/files.f,xcheck_tb,$(XCHECK_SEED)) > $(VERIFY)/xcheck/run.log 2>&1 \
 		|| { grep -v warning $(VERIFY)/xcheck/run.log | head -30; exit 1; }
@@ -82,6 +83,7 @@ xcheck-bad:
 	mkdir -p $(VERIFY)/xcheck-bad
 	python3 tests/cases/verify/drop_reset.py rtl/gsd_tracker.sv $(VERIFY)/xcheck-bad/gsd_tracker.sv --line "retire_valid <= 1'b0;"
 	{ echo -nospecify; echo -v $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v; \
+		echo -v $(CELL_MODEL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v; echo -v $(CELL_MODEL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v; \
 		printf '%s\n' $(filter-out rtl/gsd_tracker.sv,$(VERIFY_RTL)) $(VERIFY)/xcheck-bad/gsd_tracker.sv tb/xcheck_tb.sv; } \
 		> $(VERIFY)/xcheck-bad/files.f
 	! $(call verify_simulate,$(VERIFY)/xcheck-bad/files.f,xcheck_tb,$(XCHECK_SEED)) > $(VERIFY)/xcheck-bad/run.log 2>&1
