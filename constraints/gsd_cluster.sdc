@@ -147,9 +147,9 @@ if {!$test_pins_held} {
 
     # The tester changes scan_en only between shift and capture, and test_mode only before a
     # test, each a whole 10 ns shift cycle ahead of the next clock edge, so the bound is the
-    # shift period. At 909 ps the tiles' scan_en pins, 600 um from the corner, would have to be
-    # reached in about 180 ps.
-    set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [all_registers]
-    set_false_path -hold -from [get_ports {scan_en test_mode}] -to [all_registers]
+    # shift period, at clock gates as at registers. At 909 ps the tiles' scan_en pins, 600 um
+    # from the corner, would have to be reached in about 180 ps.
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+    set_false_path -hold -from [get_ports {scan_en test_mode}]
     set_false_path -from [get_ports test_mode] -to [all_outputs]
 }
