@@ -22,7 +22,7 @@ CLUSTER_UNITS := gsd_mesh_rx,gsd_mesh_tx,gsd_rsp_xbar,gsd_req_arb,gsd_reg_port,g
 # inputs and settings changes, so a stage is redone for new content and not for new dates.
 define stamp
 @mkdir -p $(dir $(1))
-@{ sha256sum $(2); echo '$(3) $(TOOL_VERSIONS)'; } | sha256sum > $(1).new
+@{ sha256sum $(2); echo '$(3) $(TOOL_VERSIONS) threads $(THREADS)'; } | sha256sum > $(1).new
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(dir $(1)) changed"; fi
 endef
 
@@ -49,6 +49,12 @@ FORCE:
 
 TILE_SDC := constraints/gsd_tile.sdc
 T := build/tile
+
+# Thread counts are pinned by level, because the placer and router give other results at
+# other counts, and they are part of every stage's stamp
+TILE_THREADS := 8
+CLUSTER_THREADS := 4
+$(T)/%: override private THREADS := $(TILE_THREADS)
 
 synth-tile: $(T)/synth/metrics.json
 floorplan-tile: $(T)/floorplan/metrics.json
@@ -183,6 +189,9 @@ slvt-tile: $(T)/synth/gsd_tile.v $(T)/place/gsd_tile.odb $(T)/final/gsd_tile.odb
 
 CLUSTER_SDC := constraints/gsd_cluster.sdc
 C := build/cluster
+$(C)/synth/% $(C)/floorplan/% $(C)/grid/% $(C)/place/% $(C)/route_trial/%: override private THREADS := $(CLUSTER_THREADS)
+
+CLUSTER_FRONT_SOURCES := flow/cluster/setup.tcl flow/cluster/metrics.tcl
 
 synth-cluster: $(C)/synth/metrics.json
 floorplan-cluster: $(C)/grid/gsd_cluster.odb
@@ -203,7 +212,7 @@ $(C)/synth/metrics.json: $(C)/synth/gsd_cluster.v flow/common/report.tcl flow/co
 	$(call report,cluster,gsd_cluster,synth,$(CLUSTER_SDC),none,EXTRA_LEF=$(T)/views/gsd_tile.lef EXTRA_LIB=$(T)/views/gsd_tile_CORNER.lib)
 
 $(C)/floorplan/inputs.sha: FORCE $(C)/synth/gsd_cluster.v $(T)/views/gsd_tile.lef
-	$(call stamp,$@,$(C)/synth/gsd_cluster.v $(T)/views/gsd_tile.lef $(T)/views/gsd_tile_SS.lib $(T)/views/gsd_tile_FF.lib $(CLUSTER_SDC) $(wildcard flow/cluster/*.tcl) flow/common/scan_swap.tcl,)
+	$(call stamp,$@,$(C)/synth/gsd_cluster.v $(T)/views/gsd_tile.lef $(T)/views/gsd_tile_SS.lib $(T)/views/gsd_tile_FF.lib $(CLUSTER_SDC) $(CLUSTER_FRONT_SOURCES) flow/cluster/floorplan.tcl flow/cluster/pins.tcl flow/cluster/grid.tcl flow/common/scan_swap.tcl,)
 
 $(C)/grid/gsd_cluster.odb: $(C)/floorplan/inputs.sha $(C)/synth/gsd_cluster.v $(T)/views/gsd_tile.lef
 	CLUSTER_SDC=$(CLUSTER_SDC) $(call layout,flow/cluster/floorplan.tcl) > $(C)/floorplan/floorplan.log
@@ -211,7 +220,7 @@ $(C)/grid/gsd_cluster.odb: $(C)/floorplan/inputs.sha $(C)/synth/gsd_cluster.v $(
 	CLUSTER_SDC=$(CLUSTER_SDC) $(call layout,flow/cluster/grid.tcl) > $(C)/floorplan/grid.log
 
 $(C)/place/inputs.sha: FORCE $(C)/grid/gsd_cluster.odb
-	$(call stamp,$@,$(C)/grid/gsd_cluster.odb $(CLUSTER_SDC) $(wildcard flow/cluster/*.tcl),)
+	$(call stamp,$@,$(C)/grid/gsd_cluster.odb $(CLUSTER_SDC) $(CLUSTER_FRONT_SOURCES) flow/cluster/place.tcl flow/cluster/scan_stitch.tcl,)
 
 $(C)/place/gsd_cluster.odb: $(C)/place/inputs.sha $(C)/grid/gsd_cluster.odb
 	CLUSTER_SDC=$(CLUSTER_SDC) $(call layout,flow/cluster/place.tcl) > $(C)/place/place.log
@@ -224,6 +233,59 @@ $(C)/route_trial/metrics.json: $(C)/route_trial/inputs.sha $(C)/place/gsd_cluste
 	CLUSTER_SDC=$(CLUSTER_SDC) $(call layout,flow/cluster/route_trial.tcl) > $(C)/route_trial/route_trial.log
 	grep -h 'FLW-0040' $(C)/route_trial/route_trial.log
 	cat $(C)/route_trial/ir.rpt
+
+# Back end of the top: clock tree, route, ECO round and final layout, eight threads a stage
+.PHONY: cts-cluster route-cluster eco-cluster final-cluster
+cts-cluster: $(C)/cts/gsd_cluster.odb
+route-cluster: $(C)/route/gsd_cluster.odb
+eco-cluster: $(C)/eco/gsd_cluster.odb
+final-cluster: $(C)/final/gsd_cluster.odb
+image-cluster: doc/img/gsd_cluster.png
+
+CLUSTER_BE_THREADS := 8
+CLUSTER_BE_SOURCES := $(CLUSTER_SDC) $(T)/views/gsd_tile.lef $(T)/views/gsd_tile_SS.lib $(T)/views/gsd_tile_FF.lib \
+	flow/cluster/setup.tcl flow/cluster/metrics.tcl flow/common/route_figures.tcl
+cluster_stage = CLUSTER_BUILD=$(C) CLUSTER_SDC=$(CLUSTER_SDC) CLUSTER_THREADS=$(CLUSTER_BE_THREADS) $(call layout,$(1))
+$(C)/cts/% $(C)/route/% $(C)/eco/% $(C)/final/%: override private THREADS := $(CLUSTER_BE_THREADS)
+
+$(C)/cts/inputs.sha: FORCE $(C)/place/gsd_cluster.odb
+	$(call stamp,$@,$(C)/place/gsd_cluster.odb $(CLUSTER_BE_SOURCES) flow/cluster/cts.tcl flow/cluster/clock_figures.tcl,)
+
+$(C)/cts/gsd_cluster.odb: $(C)/cts/inputs.sha $(C)/place/gsd_cluster.odb
+	$(call cluster_stage,flow/cluster/cts.tcl) > $(C)/cts/cts.log
+	grep -h 'insertion_ps' $(C)/cts/clock_tree.rpt
+	cat $(C)/cts/metrics.json
+
+$(C)/route/inputs.sha: FORCE $(C)/cts/gsd_cluster.odb
+	$(call stamp,$@,$(C)/cts/gsd_cluster.odb $(CLUSTER_BE_SOURCES) flow/cluster/global_route.tcl flow/cluster/detail_route.tcl,)
+
+$(C)/route/gsd_cluster.odb: $(C)/route/inputs.sha $(C)/cts/gsd_cluster.odb
+	$(call cluster_stage,flow/cluster/global_route.tcl) > $(C)/route/global_route.log
+	$(call cluster_stage,flow/cluster/detail_route.tcl) > $(C)/route/detail_route.log
+	grep -h '^overflow\|^router violations' $(C)/route/global_route.log $(C)/route/detail_route.log
+	cat $(C)/route/metrics.json
+
+$(C)/eco/inputs.sha: FORCE $(C)/route/gsd_cluster.odb
+	$(call stamp,$@,$(C)/route/gsd_cluster.odb $(CLUSTER_BE_SOURCES) flow/cluster/eco.tcl,)
+
+$(C)/eco/gsd_cluster.odb: $(C)/eco/inputs.sha $(C)/route/gsd_cluster.odb
+	$(call cluster_stage,flow/cluster/eco.tcl) > $(C)/eco/eco.log
+	grep -h '^worst slack\|^router violations' $(C)/eco/eco.log
+	cat $(C)/eco/metrics.json
+
+$(C)/final/inputs.sha: FORCE $(C)/eco/gsd_cluster.odb
+	$(call stamp,$@,$(C)/eco/gsd_cluster.odb $(CLUSTER_BE_SOURCES) $(T)/final/gsd_tile.gds flow/cluster/finish.tcl flow/cluster/clock_figures.tcl,)
+
+$(C)/final/gsd_cluster.odb: $(C)/final/inputs.sha $(C)/eco/gsd_cluster.odb $(T)/final/gsd_tile.gds
+	$(call cluster_stage,flow/cluster/finish.tcl) > $(C)/final/finish.log
+	grep -h 'Placed .* filler\|insertion_ps' $(C)/final/finish.log $(C)/final/clock_tree.rpt
+	grep -h 'ERROR' $(C)/final/merge.log && exit 1 || true
+	test -s $(C)/final/gsd_cluster.gds
+	cat $(C)/final/metrics.json
+
+doc/img/gsd_cluster.png: $(C)/final/gsd_cluster.odb flow/cluster/image.tcl
+	IMAGE_STAGE=final IMAGE_FILE=$@ $(call picture,flow/cluster/image.tcl) > $(C)/final/image.log 2>&1
+	test -s $@
 
 doc/img/gsd_cluster_placed.png: $(C)/place/gsd_cluster.odb flow/cluster/image.tcl
 	$(call picture,flow/cluster/image.tcl) > $(C)/place/image.log 2>&1

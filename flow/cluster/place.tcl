@@ -120,10 +120,13 @@ proc fanout_tree {net_name groups leaf_size} {
   set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
   set total [llength $sinks]
   set leaves 0
+
+  # Buffers are named apart from their nets, since the timer reads the parasitics of a net
+  # named like an instance as that instance's pins
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $sinks [expr {$group * $total / $groups}] [expr {($group + 1) * $total / $groups - 1}]]
     set group_net [odb::dbNet_create $block ${net_name}_group$group]
-    set group_buffer [odb::dbInst_create $block $group_master ${net_name}_group$group]
+    set group_buffer [odb::dbInst_create $block $group_master ${net_name}_group${group}_buffer]
     [$group_buffer findITerm A] connect $net
     [$group_buffer findITerm Y] connect $group_net
     place_at_centre $group_buffer $members
@@ -131,7 +134,7 @@ proc fanout_tree {net_name groups leaf_size} {
     for {set first 0} {$first < [llength $members]} {incr first $leaf_size} {
       set leaf [lrange $members $first [expr {$first + $leaf_size - 1}]]
       set leaf_net [odb::dbNet_create $block ${net_name}_leaf$leaves]
-      set leaf_buffer [odb::dbInst_create $block $leaf_master ${net_name}_leaf$leaves]
+      set leaf_buffer [odb::dbInst_create $block $leaf_master ${net_name}_leaf${leaves}_buffer]
       [$leaf_buffer findITerm A] connect $group_net
       [$leaf_buffer findITerm Y] connect $leaf_net
       place_at_centre $leaf_buffer $leaf
@@ -253,7 +256,7 @@ foreach inst [$block getInsts] {
       continue
     }
     set name [$net getName]_far
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] ${name}_buffer]
     set branch [odb::dbNet_create $block $name]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $branch

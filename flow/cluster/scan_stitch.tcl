@@ -31,6 +31,30 @@ proc port_net {block name} {
   return $net
 }
 
+# The tie cell and any port buffers that synthesis put before a scan output, once nothing reads them
+proc remove_unread {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      set driver [$iterm getInst]
+    }
+    set next "NULL"
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      set next [[$driver findITerm A] getNet]
+    } elseif {$driver ne "" && ![string match TIE* [[$driver getMaster] getName]]} {
+      return
+    }
+    if {$driver ne ""} {
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 foreach {clock numbers} $clock_chains {
   set flops {}
   foreach register [all_registers -clock [get_clocks $clock] -edge_triggered] {
@@ -72,16 +96,7 @@ foreach {clock numbers} $clock_chains {
     set tie_net [$bterm getNet]
     $bterm disconnect
     $bterm connect $from
-    if {$tie_net ne "NULL" && ![llength [$tie_net getBTerms]]} {
-      foreach iterm [$tie_net getITerms] {
-        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-          odb::dbInst_destroy [$iterm getInst]
-        }
-      }
-      if {![llength [$tie_net getITerms]]} {
-        odb::dbNet_destroy $tie_net
-      }
-    }
+    remove_unread $tie_net
     puts "chain $number on $clock: [llength $chain] flops, from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
   }
 }

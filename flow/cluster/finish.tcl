@@ -1,0 +1,95 @@
+# Cluster final layout: fill, final database, DEF, netlist and parasitics, timing at SS and FF,
+# and the GDS merged with the cells' and the tile's layouts in KLayout
+source [file join [file dirname [info script]] setup.tcl]
+source flow/common/route_figures.tcl
+
+set ::clock_tree_built 1
+read_db $build/eco/gsd_cluster.odb
+read_libraries
+set_wire_parasitics
+file mkdir $build/final
+
+# Fill every empty site, decaps first, each gap in the flavour of its neighbours' implant. The
+# checker runs again because decaps carry M1 that can come too close to the signal wires.
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement -prefix FILL_ $fill_cells
+global_connect
+check_placement -verbose
+set violations [router_violations $build/final/drc_check.rpt]
+if {$violations > 0} {
+  utl::error FLW 60 "Fill breaks the routing rules, see $build/final/drc_check.rpt."
+}
+write_figure $build/final/drc.txt $violations
+file copy -force $build/eco/overflow.txt $build/final/overflow.txt
+
+# Nets named like a port they are not on (the scan outputs' old tie nets) or like an
+# instance get names of their own, since a SPEF read beside the netlist would take them for
+# the port or the instance's pins
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  set port [$block findBTerm $name]
+  if {($port ne "NULL" && [$port getNet] ne $net) || [$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    utl::info FLW 61 "Net $name renamed ${name}_net."
+  }
+}
+
+save_stage final
+
+# Netlist for flat timing, without the cells that have no timing view
+set physical {}
+foreach master [lsort -unique [lmap inst [$block getInsts] { $inst getMaster }]] {
+  if {![llength [lmap term [$master getMTerms] { if {[$term getSigType] in {POWER GROUND}} continue; set term }]]} {
+    lappend physical [$master getName]
+  }
+}
+write_verilog -remove_cells $physical $build/final/gsd_cluster_timing.v
+
+# Parasitics, one file a corner, and timing: setup at SS, hold at FF
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach {corner tag} {slow SS fast FF} {
+  write_spef $build/final/gsd_cluster_$tag.spef
+}
+read_spef -corner slow $build/final/gsd_cluster_SS.spef
+read_spef -corner fast $build/final/gsd_cluster_FF.spef
+read_constraints
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] clock_figures.tcl]
+write_clock_figures $build/final/clock_tree.rpt
+
+utl::redirectFileBegin $build/final/timing_SS.rpt
+report_tns -max
+report_wns -max
+report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -corner slow -format end -group_path_count 300 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::redirectFileEnd
+utl::redirectFileBegin $build/final/hold_FF.rpt
+report_checks -path_delay min -corner fast -group_path_count 30 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner fast -format end -group_path_count 300 -digits 1
+utl::redirectFileEnd
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_metrics final overflow [string trim [read [open $build/final/overflow.txt]]] drc $violations \
+  hold [time_ps [sta::worst_slack -min -corner fast]]
+
+# GDS. KLayout reads the LEFs named in a run-time copy of the platform's technology file, by
+# paths relative to the DEF's folder, or the merged layout loses its vias. The tile comes in
+# from its own GDS, whose pins are already on the drawing purpose.
+set util_dir $::env(FLOW_HOME)/util
+exec $::env(PYTHON_EXE) $util_dir/generate_klayout_tech.py \
+  --template $platform/KLayout/asap7.lyt --output $build/final/klayout.lyt \
+  --lef-files $platform/lef/asap7_tech_1x_201209.lef \
+    {*}[lmap flavour {R L SL} { file join $platform lef asap7sc7p5t_28_${flavour}_1x_220121a.lef }] $tile_lef \
+  --reference-dir $build/final
+set tile_gds [setting TILE_GDS build/tile/final/gsd_tile.gds]
+set gds_files [concat [lmap flavour {R L SL} { file join $platform gds asap7sc7p5t_28_${flavour}_220121a.gds }] $tile_gds]
+exec klayout -zz -rd design_name=gsd_cluster -rd in_def=$build/final/gsd_cluster.def -rd in_files=$gds_files \
+  -rd seal_file= -rd out_file=$build/final/gsd_cluster.gds -rd tech_file=$build/final/klayout.lyt -rd layer_map= \
+  -r $util_dir/def2stream.py > $build/final/merge.log 2>@1
