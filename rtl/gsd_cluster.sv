@@ -151,7 +151,6 @@ module gsd_cluster (
   localparam int TILES = 8;
   localparam int PORTS = 4;
   localparam int RX_DEPTH = 8;
-  localparam int RSP_CREDITS = 6;
   localparam int MESH_REQ_CREDITS = 6;
 
   // Resets
@@ -346,9 +345,8 @@ module gsd_cluster (
   logic [TILES-1:0] tile_rsp_credit;
 
   gsd_rsp_xbar #(
-    .PORTS       (PORTS),
-    .TILES       (TILES),
-    .RSP_CREDITS (RSP_CREDITS)
+    .PORTS (PORTS),
+    .TILES (TILES)
   ) u_rsp_xbar (
     .clk        (clk),
     .rst_n      (xbar_rst_n_q),

@@ -86,9 +86,8 @@ module xbar_harness #(
     );
   end
 
-  gsd_rsp_xbar #(
-    .RSP_CREDITS (RSP_CREDITS)
-  ) u_xbar (
+  // The allocator counts its own six credits a tile; RSP_CREDITS sizes only the tile models
+  gsd_rsp_xbar u_xbar (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (1'b0),
