@@ -16,7 +16,7 @@ CLUSTER_RTL := $(call design_files,designs/gsd_cluster.json)
 
 # Units kept as modules, so that cells are counted and timing paths named by unit
 TILE_UNITS := gsd_index_in,gsd_coalescer,gsd_tracker,gsd_req_out,gsd_rsp_buffer,gsd_fanout,gsd_rmw,gsd_lane,gsd_spm,gsd_tile_regs
-CLUSTER_UNITS := gsd_mesh_rx,gsd_mesh_tx,gsd_rsp_xbar,gsd_req_arb,gsd_reg_port,gsd_cluster_regs
+CLUSTER_UNITS := gsd_mesh_rx,gsd_mesh_tx,gsd_rsp_xbar,gsd_rsp_alloc,gsd_req_arb,gsd_reg_port,gsd_cluster_regs
 
 # Content stamps: $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the digest of the
 # inputs and settings changes, so a stage is redone for new content and not for new dates.
@@ -189,7 +189,7 @@ slvt-tile: $(T)/synth/gsd_tile.v $(T)/place/gsd_tile.odb $(T)/final/gsd_tile.odb
 
 CLUSTER_SDC := constraints/gsd_cluster.sdc
 C := build/cluster
-$(C)/synth/% $(C)/floorplan/% $(C)/grid/% $(C)/place/% $(C)/route_trial/%: override private THREADS := $(CLUSTER_THREADS)
+$(C)/alloc/% $(C)/synth/% $(C)/floorplan/% $(C)/grid/% $(C)/place/% $(C)/route_trial/%: override private THREADS := $(CLUSTER_THREADS)
 
 CLUSTER_FRONT_SOURCES := flow/cluster/setup.tcl flow/cluster/metrics.tcl
 
@@ -199,11 +199,27 @@ place-cluster: $(C)/place/gsd_cluster.odb
 route-trial-cluster: $(C)/route_trial/metrics.json
 image-cluster: doc/img/gsd_cluster_placed.png
 
-$(C)/synth/inputs.sha: FORCE
-	$(call stamp,$@,designs/gsd_cluster.json $(CLUSTER_RTL) tools/synth.tcl $(CLUSTER_SDC) $(wildcard $(T)/views/gsd_tile_SS.lib),$(CLUSTER_UNITS))
+# The response allocator is synthesized first and alone, against a budget that leaves its
+# picks 150 ps for the wire to the ports (constraints/gsd_rsp_alloc.sdc), and the top takes
+# its netlist. Built inside the top, its outputs got a share of the cycle guessed at the
+# border of the receive ports, which synthesis builds once for their four places, and the
+# match missed by about 200 ps.
+ALLOC_SDC := constraints/gsd_rsp_alloc.sdc
+
+$(C)/alloc/inputs.sha: FORCE
+	$(call stamp,$@,rtl/gsd_rsp_alloc.sv tools/synth.tcl $(ALLOC_SDC),)
+
+$(C)/alloc/gsd_rsp_alloc.v: $(C)/alloc/inputs.sha
+	printf '%s\n' rtl/gsd_rsp_alloc.sv > $(C)/alloc/rtl.f
+	$(call synthesize,gsd_rsp_alloc,$(C)/alloc,$(ALLOC_SDC),$(C)/alloc/rtl.f,,,) > $(C)/alloc/synth.log 2>&1 \
+		|| { tail -20 $(C)/alloc/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]|PROOF-001' $(C)/alloc/synth.log || true
+
+$(C)/synth/inputs.sha: FORCE $(C)/alloc/gsd_rsp_alloc.v
+	$(call stamp,$@,designs/gsd_cluster.json $(CLUSTER_RTL) $(C)/alloc/gsd_rsp_alloc.v tools/synth.tcl $(CLUSTER_SDC) $(wildcard $(T)/views/gsd_tile_SS.lib),$(CLUSTER_UNITS))
 
 $(C)/synth/gsd_cluster.v: $(C)/synth/inputs.sha
-	printf '%s\n' $(CLUSTER_RTL) > $(C)/synth/rtl.f
+	printf '%s\n' $(subst rtl/gsd_rsp_alloc.sv,$(C)/alloc/gsd_rsp_alloc.v,$(CLUSTER_RTL)) > $(C)/synth/rtl.f
 	$(call synthesize,gsd_cluster,$(C)/synth,$(CLUSTER_SDC),$(C)/synth/rtl.f,$(CLUSTER_UNITS),gsd_tile,$(T)/views/gsd_tile_SS.lib) \
 		> $(C)/synth/synth.log 2>&1 || { tail -20 $(C)/synth/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-6]|PROOF-001' $(C)/synth/synth.log || true
