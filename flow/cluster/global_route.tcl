@@ -23,11 +23,13 @@ file delete $build/route/congestion.rpt
 tee -variable route_log [list global_route -congestion_report_file $build/route/congestion.rpt -verbose]
 puts "overflow after the first route: [route_overflow $route_log]"
 
-# Repair on the routes, then legalize and route the changed nets again
+# Timing repair on the routes, then legalize and route the changed nets again. Electrical
+# repair is left to placement and the tree: here the router's estimate found 12 slew misses,
+# and repair_design also sharpened the edges of 14,400 nets into or over the tiles, which no
+# limit asks for, with 26,000 buffers that overflowed the band.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 repair_timing -hold -hold_margin 5
 

@@ -41,10 +41,15 @@ if {$mesh_reach > 0} {
   }
 }
 
+# scan_en gets its own tree below. The timing-driven repair of global placement would
+# otherwise put inverters on it, which the tree cannot take apart.
+set_dont_touch [get_nets scan_en]
+
 # Global placement; the wiring strip has no rows, so the density applies to the cell strips.
 # Bins of about 4 by 2 um: with the default 1 by 0.5 um bins the solver diverged in the narrow rows.
 set density [setting PLACE_DENSITY 0.65]
 global_placement -timing_driven -routability_driven -density $density -bin_grid_count 128
+unset_dont_touch [get_nets scan_en]
 
 # Scan chains by location, three on clk and one on cfg_clk. No chain may end on the
 # first stage of a synchronizer (the meta flop of each two-flop synchronizer).
