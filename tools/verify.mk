@@ -41,7 +41,7 @@ equiv-tile: $(VERIFY)/rtl.f
 		--rtl $(VERIFY)/rtl.f --work $(VERIFY)/equiv-tile --clock clk --threads $(VERIFY_THREADS)
 
 equiv-cluster: $(VERIFY)/rtl.f
-	tools/eqcheck/run_equiv.sh --top gsd_cluster --netlist $(VERIFY_CLUSTER_NETLIST) --stages build/cluster/synth/stages \
+	tools/eqcheck/run_equiv.sh --top gsd_cluster --netlist $(VERIFY_CLUSTER_NETLIST) --stages build/cluster/synth/stages --stages build/cluster/alloc/stages \
 		--rtl $(VERIFY)/rtl.f --work $(VERIFY)/equiv-cluster --clock clk --clock cfg_clk --blackbox gsd_tile \
 		--threads $(VERIFY_THREADS)
 
@@ -60,7 +60,7 @@ equiv-cluster-bad: $(VERIFY)/rtl.f
 	mkdir -p $(VERIFY)/equiv-cluster-bad
 	python3 tests/cases/verify/mutate_netlist.py $(VERIFY_CLUSTER_NETLIST) $(VERIFY)/equiv-cluster-bad/gsd_cluster.v --seed 1
 	status=0; tools/eqcheck/run_equiv.sh --top gsd_cluster --netlist $(VERIFY)/equiv-cluster-bad/gsd_cluster.v \
-		--stages build/cluster/synth/stages --rtl $(VERIFY)/rtl.f --work $(VERIFY)/equiv-cluster-bad/run \
+		--stages build/cluster/synth/stages --stages build/cluster/alloc/stages --rtl $(VERIFY)/rtl.f --work $(VERIFY)/equiv-cluster-bad/run \
 		--clock clk --clock cfg_clk --blackbox gsd_tile --threads $(VERIFY_THREADS) || status=$$?; \
 	test $$status -eq 1
 	grep -q 'NOT-EQUIVALENT' $(VERIFY)/equiv-cluster-bad/run/eqcheck.out

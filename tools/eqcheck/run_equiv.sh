@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Equivalence check of a layout netlist against the RTL
-# run_equiv.sh --top T --netlist FILE --stages DIR --rtl LIST.f --work DIR --clock C.. [--blackbox M] [--budget S]
+# run_equiv.sh --top T --netlist FILE --stages DIR.. --rtl LIST.f --work DIR --clock C.. [--blackbox M] [--budget S]
 set -euo pipefail
 
 clocks=()
+stages=()
 blackbox=""
 budget=1800
 threads=2
@@ -11,7 +12,7 @@ while [ $# -gt 0 ]; do
     case "$1" in
         --top) top=$2 ;;
         --netlist) netlist=$2 ;;
-        --stages) stages=$2 ;;
+        --stages) stages+=("$2") ;;
         --rtl) rtl_list=$2 ;;
         --work) work=$2 ;;
         --clock) clocks+=("$2") ;;
@@ -24,7 +25,7 @@ while [ $# -gt 0 ]; do
 done
 here=$(dirname "$(realpath "$0")")
 
-for input in "$netlist" "$rtl_list" "$stages/hints.lec"; do
+for input in "$netlist" "$rtl_list" $(printf '%s/hints.lec ' "${stages[@]}"); do
     if [ ! -s "$input" ]; then
         echo "equivalence: missing $input" >&2
         exit 5
@@ -52,20 +53,28 @@ box_option=()
 if [ -n "$blackbox" ]; then
     box_option=(--blackbox "$blackbox")
 fi
-gatesyn ref --top "$top" --lib "$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" "${box_option[@]}" \
+
+# The reference knows the kit cells that the RTL instantiates: clock gates and the reset bypass
+gatesyn ref --top "$top" --lib "$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" \
+    --lib "$lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz" --lib "$lib_dir/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz" \
+    "${box_option[@]}" \
     --remove-port scan_out --findings "$work/in/ref.findings" --threads "$threads" \
     -o "$work/in/ref.v" $(cat "$rtl_list") > "$work/ref.log" 2>&1 || { tail -5 "$work/ref.log"; exit 5; }
 
 # Netlist copy without the scan outputs and without cells that have no pins
 python3 "$here/netlist_copy.py" "$netlist" "$work/in/net.v" --top "$top" --remove-port scan_out || exit 5
 
-# Stages of the synthesis as hints, with the boxes defined so that each stage can be read
-cp -r "$stages" "$work/in/stages"
-if [ -n "$blackbox" ]; then
-    for stage in "$work"/in/stages/*.v; do
-        cat "$work/in/ref.v.boxes" >> "$stage"
-    done
-fi
+# Stages of each synthesis as hints, with the boxes defined so that each stage can be read
+hint_list=""
+for index in "${!stages[@]}"; do
+    cp -r "${stages[$index]}" "$work/in/stages$index"
+    if [ -n "$blackbox" ]; then
+        for stage in "$work/in/stages$index"/*.v; do
+            cat "$work/in/ref.v.boxes" >> "$stage"
+        done
+    fi
+    hint_list="$hint_list'in/stages$index', "
+done
 
 # Job
 quoted() { local item; for item in "$@"; do printf "'%s', " "$item"; done; }
@@ -86,7 +95,7 @@ library_list=$(quoted "${libraries[@]}")
         echo "control_rule: off"
     fi
     echo "constants: {scan_en: 0}"
-    echo "hints: ['in/stages']"
+    echo "hints: [${hint_list%, }]"
     echo "threads: $threads"
     echo "budget_wall_s: $budget"
     echo "report_json: 'report.json'"
