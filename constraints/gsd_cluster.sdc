@@ -103,11 +103,22 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 # Both resets assert asynchronously and are released through reset synchronizers in their
 # own domains. They get a fifth of the period outside, like the scan data, and their paths
 # into registers are bounded like a crossing, without clock latency, and have no hold check.
-# In operation they reach only the synchronizers' clear pins.
-set_input_delay {*}$clk_arrival -max 180 [get_ports rst_n]
-set_input_delay {*}$clk_arrival -min 0 [get_ports rst_n]
-set_input_delay {*}$cfg_arrival -max 180 [get_ports cfg_rst_n]
-set_input_delay {*}$cfg_arrival -min 0 [get_ports cfg_rst_n]
+# In operation they reach only the synchronizers' clear pins. Their budget counts from the
+# clock pins here, because the bound leaves the capture clock's latency out: counted from
+# the mean arrival at the registers, the 470 ps of the tree would come into the launch alone
+# and leave some 280 ps for the 600 um to tile 7. The shift mode times them as clocked
+# inputs, against the mean arrival like every other port.
+if {$scan_shift} {
+    set rst_arrival $clk_arrival
+    set cfg_rst_arrival $cfg_arrival
+} else {
+    set rst_arrival [list -clock clk]
+    set cfg_rst_arrival [list -clock cfg_clk]
+}
+set_input_delay {*}$rst_arrival -max 180 [get_ports rst_n]
+set_input_delay {*}$rst_arrival -min 0 [get_ports rst_n]
+set_input_delay {*}$cfg_rst_arrival -max 180 [get_ports cfg_rst_n]
+set_input_delay {*}$cfg_rst_arrival -min 0 [get_ports cfg_rst_n]
 if {!$scan_shift && $test_pins_held} {
     set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}] -to [all_registers]
     set_false_path -hold -from [get_ports {rst_n cfg_rst_n}] -to [all_registers]
@@ -118,11 +129,21 @@ if {!$scan_shift && $test_pins_held} {
 # In the flow test_mode is free, and the bypass joins the reset pins to the data pins of every
 # register, the tiles' rst_n pins among them (the synchronizers' clear arcs are not timed).
 # Only the synchronizers' clear pins see the resets in operation, so they keep the crossing
-# bound, and the bypass paths get the shift period.
+# bound, and the bypass paths get the shift period. The data pins as the timer lists them
+# include the clear pins, so those are taken out: the shift period had covered them, and the
+# raw reset reached tile 7's synchronizer 993 ps late at sign-off.
 if {!$test_pins_held} {
-    set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}] -to [all_registers -async_pins]
-    set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}] -to [all_registers -data_pins]
-    set_false_path -hold -from [get_ports {rst_n cfg_rst_n}] -to [all_registers]
+    set reset_ports [get_ports {rst_n cfg_rst_n}]
+    set clear_pins [all_registers -async_pins]
+    set data_pins {}
+    foreach pin [all_registers -data_pins] {
+        if {[lsearch -exact $clear_pins $pin] < 0} {
+            lappend data_pins $pin
+        }
+    }
+    set_max_delay 909 -ignore_clock_latency -from $reset_ports -to $clear_pins
+    set_max_delay 10000 -ignore_clock_latency -from $reset_ports -to $data_pins
+    set_false_path -hold -from $reset_ports -to [all_registers]
 }
 
 # The assertion also reaches the handshake outputs (reg_ack, and the tiles' outputs through
