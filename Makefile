@@ -322,6 +322,8 @@ check-floorplan: $(T)/place/gsd_tile.def $(C)/place/gsd_cluster.def
 
 ## Whole rebuild and sign-off, outside CI
 
-signoff: final-tile slvt-tile views-tile image-tile slvt-cluster
+signoff: final-tile slvt-tile views-tile image-tile final-cluster image-cluster slvt-cluster
 	signoff run signoff/gsd_tile.toml
 	signoff run signoff/gsd_cluster.toml
+	$(MAKE) flat-timing clock-report ir-maps
+	$(MAKE) scan-flush-tile scan-flush-cluster VERIFY_TILE_STAGE=final VERIFY_CLUSTER_STAGE=final

@@ -1,4 +1,4 @@
-# Landing checks: function, the flow at full size, early sign-off, equivalence and the floorplan
+# Landing checks: function and coverage, the flow at full size to GDS, early sign-off, equivalence and the floorplan
 
 CI := build/ci
 CI_JOBS := 8
@@ -12,19 +12,20 @@ ci: ci-selftest ci-function ci-flow ci-early ci-verify ci-floorplan
 ci-selftest:
 	! python3 scripts/ci_gate.py tests/cases/ci_gate/negative_slack.json --level gsd_tile --pending /dev/null > /dev/null
 
-# sign-off's function checks on the RTL and the bench
+# sign-off's function checks on the RTL and the bench, coverage included
 ci-function:
 	signoff lock
-	signoff run signoff/gsd_tile.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI)/gsd_tile-function
-	signoff run signoff/gsd_cluster.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI)/gsd_cluster-function
+	signoff run signoff/gsd_tile.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI)/gsd_tile-function
+	signoff run signoff/gsd_cluster.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI)/gsd_cluster-function
 
-# both levels at full size, as far as each flow goes (the tile through detailed routing, the
-# top through placement), held to zero misses less signoff/pending
+# both levels at full size through detailed routing, ECO and GDS, held to zero misses less
+# signoff/pending at the tile's end and at the top's placement and end
 ci-flow:
-	$(MAKE) final-tile views-tile THREADS=8
-	$(MAKE) place-cluster
+	$(MAKE) final-tile views-tile
+	$(MAKE) final-cluster
 	python3 scripts/ci_gate.py build/tile/final/metrics.json --level gsd_tile
 	python3 scripts/ci_gate.py build/cluster/place/metrics.json --level gsd_cluster
+	python3 scripts/ci_gate.py build/cluster/final/metrics.json --level gsd_cluster
 
 # constraints and taps of each placed level
 ci-early: ci-flow
@@ -34,7 +35,7 @@ ci-early: ci-flow
 # the last netlist of the flow against the RTL, the reset X check and the scan flush
 ci-verify: ci-flow
 	$(MAKE) equiv-tile scan-flush-tile VERIFY_TILE_STAGE=final
-	$(MAKE) equiv-cluster scan-flush-cluster xcheck
+	$(MAKE) equiv-cluster scan-flush-cluster xcheck VERIFY_CLUSTER_STAGE=final
 
 # the placed levels against the floorplan and scan targets
 ci-floorplan: ci-flow

@@ -1,5 +1,5 @@
-# Cluster ECO round on the routed top: hold repair against extracted wires, then the changed
-# nets routed again. With nothing below the margin the top passes through unchanged.
+# Cluster ECO round on the routed top: setup and hold repair against extracted wires, then the
+# changed nets routed again. With nothing below the margins the top passes through unchanged.
 source [file join [file dirname [info script]] setup.tcl]
 source flow/common/route_figures.tcl
 
@@ -21,10 +21,13 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Hold below the 5 ps kept for flat timing. Setup is left alone: what misses is the crossbar's
-# match into the receive ports' pick registers, which needs a change of logic.
+# Setup on the extracted wires, by sizing and threshold swaps with the logic kept, then hold
+# below the 5 ps kept for flat timing
 set hold_margin 5
 global_route -start_incremental
+if {[sta::worst_slack -max -corner slow] < 0} {
+  repair_timing -setup -skip_pin_swap
+}
 if {[sta::worst_slack -min -corner fast] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
 }

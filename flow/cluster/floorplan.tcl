@@ -65,16 +65,16 @@ foreach layer {M2 M4 M6} {
 }
 set wiring_height [snap_up [setting BAND_WIRING_HEIGHT [expr {$bus_wires / ($wiring_use * $tracks_per_um)}]] $row_height]
 
-# Cell strips from the top's cell area. All of the top's cells sit in the band, since a cell in
-# a channel between tiles would need east-west wires over the tiles, where only M7 is free.
-# The growth covers the scan flops and the buffers of placement, the tree and hold repair.
+# Cell strips. All of the top's cells sit in the band, since a cell in a channel between tiles
+# would need east-west wires over the tiles, where only M7 is free. The height is fixed with the
+# outline at RTL freeze: 53 rows (14.31 um), from 7,381 um2 of synthesized cells with a growth
+# of 1.5 for scan flops, placement, tree and hold buffers, at 70% use. The report below gives
+# the use that the current netlist would ask for.
 set cell_growth 1.5
-set cell_use [setting BAND_CELL_USE 0.70]
 set netlist_area [standard_cell_area]
-set cell_area [expr {$netlist_area * $cell_growth / $cell_use}]
 set core_width [expr {$die_width - 2 * $edge_margin}]
-set strip_height [expr {$cell_area / (2 * $core_width)}]
-set strip_height [snap_up [setting BAND_CELL_HEIGHT [expr {max($strip_height, 5.4)}]] $row_height]
+set strip_height [snap_up [setting BAND_CELL_HEIGHT 14.31] $row_height]
+set cell_use [expr {$netlist_area * $cell_growth / (2 * $core_width * $strip_height)}]
 set band_height [expr {2 * $tile_halo + 2 * $strip_height + $wiring_height}]
 set die_height [expr {2 * $edge_margin + 2 * $tile_rows_height + $band_height}]
 
@@ -154,7 +154,7 @@ puts $out "edge_channel_um [um $edge_channel]"
 puts $out "tile_channel_um [um [expr {$column_pitch - $tile_width}]]"
 puts $out "edge_margin_um [um $edge_margin]"
 puts $out "tile_halo_um [um $tile_halo]"
-puts $out "cell_strip_um [um $strip_height] from [format %.0f $netlist_area] um2 of cells, growth $cell_growth, use $cell_use"
+puts $out "cell_strip_um [um $strip_height] from [format %.0f $netlist_area] um2 of cells, growth $cell_growth, use [format %.2f $cell_use]"
 puts $out "wiring_strip_um [um $wiring_height] [um $strip_bottom] [um $strip_top]"
 puts $out "bus_wires $bus_wires"
 puts $out "tracks_per_um M2 [format %.2f $layer_tracks(M2)] M4 [format %.2f $layer_tracks(M4)] M6 [format %.2f $layer_tracks(M6)]"

@@ -41,6 +41,26 @@ if {$mesh_reach > 0} {
   }
 }
 
+# A buffer on every port but the core side's. The core-side ports run straight to the tiles'
+# pins, 1.08 um away, where the top has no rows, and the tiles buffer them inside.
+buffer_ports
+set core_buffers {}
+foreach bterm [$block getBTerms] {
+  if {![string match core* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
+      lappend core_buffers [$inst getName]
+    }
+  }
+}
+if {[llength $core_buffers]} {
+  remove_buffers {*}[get_cells $core_buffers]
+}
+utl::info FLW 37 "[llength $core_buffers] port buffers taken off the core side."
+
 # scan_en gets its own tree below. The timing-driven repair of global placement would
 # otherwise put inverters on it, which the tree cannot take apart.
 set_dont_touch [get_nets scan_en]
@@ -313,6 +333,54 @@ foreach pattern {rx_rst_n_q* tx_rst_n_q* xbar_rst_n_q* arb_rst_n_q* regs_rst_n_q
     utl::info FLW 34 "[$inst getName]: moved to the middle of its $count loads ([format %.1f [expr {double($x) / $dbu}]], [format %.1f [expr {double($y) / $dbu}]])."
   }
 }
+
+# The raw reset's trunk. rst_n clears the reset synchronizers of every tile and unit along the
+# band within the 909 ps bound of the specification, and repair made it a chain of small
+# buffers through all of them (-143 ps after the tree). A buffer at the pin and strong buffers
+# 110 um apart along the band carry it instead, each load takes it from the nearest one, and
+# repair leaves the trunk alone.
+set reset_port [$block findBTerm rst_n]
+set reset_sinks [unbuffer [[$reset_port getNet] getName]]
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set band_middle [expr {($band_low + $band_high) / 2}]
+lassign [$reset_port getFirstPinLocation] found pin_x pin_y
+set stations [list [list $pin_x $pin_y]]
+for {set x 60.0} {$x < [$die xMax] / $dbu} {set x [expr {$x + 110.0}]} {
+  lappend stations [list [expr {round($x * $dbu)}] $band_middle]
+}
+set feed [$reset_port getNet]
+set taps {}
+set index 0
+foreach station $stations {
+  set tap [odb::dbNet_create $block rst_n_trunk$index]
+  set buffer [odb::dbInst_create $block $trunk_master rst_n_trunk${index}_buffer]
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $tap
+  lassign [strip_point {*}$station] x y
+  move_cells [list $buffer] $x $y
+  lappend taps [list $x $tap]
+  set feed $tap
+  incr index
+}
+foreach iterm $reset_sinks {
+  set box [[$iterm getInst] getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set best ""
+  foreach tap [lrange $taps 1 end] {
+    set distance [expr {abs([lindex $tap 0] - $centre)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance [lindex $tap 1]]
+    }
+  }
+  $iterm disconnect
+  $iterm connect [lindex $best 1]
+}
+foreach tap $taps {
+  set_dont_touch [get_nets [[lindex $tap 1] getName]]
+}
+set_dont_touch [get_cells rst_n_trunk*_buffer]
+set_dont_touch [get_nets -of_objects [get_ports rst_n]]
+utl::info FLW 38 "rst_n: [llength $reset_sinks] loads on a trunk of [llength $stations] buffers."
 
 # Core ports are wired straight from the die edge to the tile pin in front of them
 foreach port [get_ports core*] {
