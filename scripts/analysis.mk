@@ -5,18 +5,24 @@ OPENROAD ?= openroad
 ANALYSIS_THREADS := 4
 ANALYSIS_DIR := build/analysis
 
-# Flat timing reads both levels' sign-off runs. With FLAT_STAGE set to a layout stage (place,
-# cts, route, final) it reads that stage's DEF of each level instead, with parasitics estimated
-# from placement, and keeps the clocks ideal while a level has no tree. FLAT_TILE_STAGE and
-# FLAT_CLUSTER_STAGE take the levels from different stages.
+# Flat timing reads both levels' sign-off runs. With FLAT_STAGE set to final it reads the flow's
+# routed netlists and extracted parasitics instead, and with an earlier layout stage (place, cts,
+# route) that stage's DEF of each level, with parasitics estimated from placement, keeping the
+# clocks ideal while a level has no tree. FLAT_TILE_STAGE and FLAT_CLUSTER_STAGE take the levels
+# from different stages, and CLUSTER_BUILD names another build folder of the top.
 FLAT_STAGE ?= signoff
 FLAT_TILE_STAGE ?= $(FLAT_STAGE)
 FLAT_CLUSTER_STAGE ?= $(FLAT_STAGE)
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF
+CLUSTER_BUILD ?= build/cluster
 
 ifeq ($(FLAT_TILE_STAGE),signoff)
 flat_tile = TILE_NETLIST=build/signoff/gsd_tile/layout/final.v TILE_SPEF=build/signoff/gsd_tile/parasitics/$(1).spef
+flat_tile_export :=
+else ifeq ($(FLAT_TILE_STAGE),final)
+# The routed tile keeps the wires that the flow extracted at each corner
+flat_tile = TILE_NETLIST=build/tile/final/gsd_tile.v TILE_SPEF=build/tile/final/gsd_tile_$(1).spef
 flat_tile_export :=
 else
 flat_tile = TILE_NETLIST=$(ANALYSIS_DIR)/tile/$(FLAT_TILE_STAGE)/gsd_tile.v TILE_SPEF=$(ANALYSIS_DIR)/tile/$(FLAT_TILE_STAGE)/gsd_tile.spef
@@ -24,6 +30,10 @@ flat_tile_export := $(ANALYSIS_DIR)/tile/$(FLAT_TILE_STAGE)/gsd_tile.spef
 endif
 ifeq ($(FLAT_CLUSTER_STAGE),signoff)
 flat_cluster = CLUSTER_NETLIST=build/signoff/gsd_cluster/layout/final.v CLUSTER_SPEF=build/signoff/gsd_cluster/parasitics/$(1).spef
+flat_cluster_export :=
+else ifeq ($(FLAT_CLUSTER_STAGE),final)
+# The routed top: the flow's netlist without physical cells, and its extracted wires
+flat_cluster = CLUSTER_NETLIST=$(CLUSTER_BUILD)/final/gsd_cluster_timing.v CLUSTER_SPEF=$(CLUSTER_BUILD)/final/gsd_cluster_$(1).spef
 flat_cluster_export :=
 else
 flat_cluster = CLUSTER_NETLIST=$(ANALYSIS_DIR)/cluster/$(FLAT_CLUSTER_STAGE)/gsd_cluster.v \

@@ -187,8 +187,16 @@ foreach tile $tiles {
         set pins [get_pins $tile/* -filter "direction == $direction"]
         report_checks -path_delay $side -through $pins -group_path_count 1 -format json > $out/crossing.json
         set stream [open $out/crossing.json]
-        set paths [dict get [json::json2dict [read $stream]] checks]
+        set text [read $stream]
         close $stream
+
+        # The timer's warnings (such as clocks without a common period) land in the same
+        # stream, so the report starts at the first brace
+        set start [string first "\{" $text]
+        if {$start < 0} {
+            fail "the report of paths $word $tile holds no JSON"
+        }
+        set paths [dict get [json::json2dict [string range $text $start end]] checks]
         if {![llength $paths]} {
             fail "no timed path goes $word $tile"
         }
