@@ -115,26 +115,11 @@ load_ff = 10.0
 
 # Scan data and resets from the southwest corner
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*", "scan_out*", "rst_n", "cfg_rst_n"]
 input_ns = [0.0, 0.180]
 output_ns = [0.0, 0.180]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
-
-# In operation the resets are asynchronous and bounded without the capture clock's latency, so
-# their budget counts from the clock pins. In shift they are clocked inputs like the others.
-[[timing.port]]
-name = ["rst_n", "cfg_rst_n"]
-modes = ["func"]
-input_ns = [0.0, 0.180]
-driver = "BUFx2_ASAP7_75t_R"
-against = "pin"
-
-[[timing.port]]
-name = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-input_ns = [0.0, 0.180]
-driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["clk", "cfg_clk", "scan_en", "test_mode"]
