@@ -24,7 +24,7 @@ ci-flow:
 	$(MAKE) final-tile views-tile
 	$(MAKE) final-cluster
 	python3 scripts/ci_gate.py build/tile/final/metrics.json --level gsd_tile
-	python3 scripts/ci_gate.py build/cluster/place/metrics.json --level gsd_cluster
+	python3 scripts/ci_gate.py build/cluster/place/metrics.json --level gsd_cluster --stage place
 	python3 scripts/ci_gate.py build/cluster/final/metrics.json --level gsd_cluster
 
 # constraints and taps of each placed level

@@ -40,6 +40,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("metrics", type=Path)
     parser.add_argument("--level", required=True)
+    parser.add_argument("--stage", help="name the stage in the pending keys, for a level gated at more than one stage")
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     args = parser.parse_args()
 
@@ -57,7 +58,7 @@ def main():
     failures = 0
 
     for item, (fails, unit) in RULES.items():
-        key = f"flow.{args.level}.{item}"
+        key = f"flow.{args.level}.{args.stage}.{item}" if args.stage else f"flow.{args.level}.{item}"
         if item not in figures:
             print(f"FAIL {key}: not reported by stage {stage}")
             failures += 1

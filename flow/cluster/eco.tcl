@@ -31,6 +31,61 @@ if {[sta::worst_slack -max -corner slow] < 0} {
 if {[sta::worst_slack -min -corner fast] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
 }
+
+# Slew on the extracted wires, pin by pin, since electrical repair put 26,000 buffers on nets
+# into or over the tiles at global route. A buffer that drives a pin over its limit becomes a
+# strong one. Where the driver is something else or is held, a buffer goes halfway along the
+# wire, before the pin, or after the driver when the driver's own pin is over.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+unset_dont_touch [get_cells -quiet rst_n_trunk*_buffer]
+with_output_to_variable slew_report { report_check_types -max_slew -violators }
+set fixed {}
+set added 0
+foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || $name in $fixed} {
+    continue
+  }
+  lappend fixed $name
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq ""} {
+    continue
+  }
+  set inst [get_cells -of_objects $driver]
+  set master [get_property $inst ref_name]
+  set held [[sta::sta_to_db_inst $inst] isDoNotTouch]
+  if {[string match BUF* $master] && $master ne "BUFx16f_ASAP7_75t_R" && !$held} {
+    replace_cell $inst BUFx16f_ASAP7_75t_R
+    continue
+  }
+  lassign [[sta::sta_to_db_inst $inst] getLocation] driver_x driver_y
+  incr added
+  if {[get_property $pin direction] eq "output"} {
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $net -location [list [expr {$driver_x / $dbu}] [expr {$driver_y / $dbu}]] \
+      -buffer_name slew_fix$added -net_name slew_fix$added
+  } else {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] load_x load_y
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pin \
+      -location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]] \
+      -buffer_name slew_fix$added -net_name slew_fix$added
+  }
+}
+puts "slew: [llength $fixed] pins over their limit, $added buffers added"
+
+# Removal of cfg_rst_n at its synchronizer in shift mode, where the tester drives it as a
+# clocked input: the two flops sit at the corner and took it 52 ps too soon at sign-off. The
+# flow's constraints leave the resets without a hold check, so two hold cells go ahead of the
+# clear pins here. The path keeps most of its 909 ps bound.
+set clear_pins [get_pins -quiet u_cfg_reset.stage*/RESETN]
+if {[llength $clear_pins] != 2} {
+  utl::error FLW 70 "u_cfg_reset has [llength $clear_pins] clear pins, expected 2."
+}
+foreach step {1 2} {
+  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $clear_pins \
+    -buffer_name cfg_rst_n_delay$step -net_name cfg_rst_n_delay$step
+}
+
 detailed_placement
 tee -variable route_log {global_route -end_incremental -verbose}
 set overflow [route_overflow $route_log]
