@@ -19,9 +19,9 @@ Outline and pins
    * - item
      - value
    * - outline
-     - 564.948 × 325.620 µm (1.73:1), from the placed tile (129.06 µm) and
-       the placed top; a limit from RTL freeze (the plan's 482 × 268 µm
-       at 1.8:1 assumed 37,000 cells a tile)
+     - 564.948 × 327.240 µm (1.73:1), with the tile at 129.06 µm square;
+       fixed at RTL freeze (the plan's 482 × 268 µm at 1.8:1 assumed
+       37,000 cells a tile)
    * - mesh ports 0 and 1
      - west edge, along the central band, on M2, M4 and M6
    * - mesh ports 2 and 3
@@ -54,8 +54,10 @@ Port timing
    * - ``reg_*``
      - 4.5 ns input and output delay on ``cfg_clk``
    * - ``rst_n``, ``cfg_rst_n``
-     - asynchronous assertion; release timed by the cluster's own reset
-       synchronizers
+     - asynchronous assertion, at the pin within 180 ps of the clock edge at
+       the ``clk`` or ``cfg_clk`` pin; release timed by the cluster's own
+       reset synchronizers; in test, 180 ps after the mean clock arrival
+       like the scan data
    * - ``scan_en``, ``test_mode``
      - static in functional operation
 

@@ -10,12 +10,17 @@ GHz at SS, 0.63 V, 100 C) as two levels: eight copies of one hardened tile,
 ``gsd_cluster``, which holds the four mesh ports, the 4x8 response crossbar,
 the 8x4 request arbiter and the register port.
 
+The RTL is frozen at commit e00bf5d. A later change needs a reason from a
+report, a review or a failing test, and is named with it in the run records.
+The outline of the top (564.948 × 327.240 µm) and the tile's side (129.06 µm)
+are fixed with it (section Floorplan).
+
 What is seen at the ports and registers, with every format, credit count and
 ordering rule, is defined in the interface document. This document explains
 how the design meets it and derives the main sizes and margins. Cell counts
 are those of the first synthesis unless a commit is named. The floorplan
-figures are those of the placed tile and the placed top (runs 004, 012 and
-013).
+figures are those of the placed tile and the top (runs 004, 012, 013 and
+049).
 
 Function and data flow
 ----------------------
@@ -766,8 +771,14 @@ The thresholds leave a port before the reads of its last two picks have
 taken effect there. A port that the centre picked for a tile in one of the
 two previous cycles must therefore show the two-flit threshold for that
 tile to be picked again, and the three-flit threshold if it was picked in
-both. The tile credits are counted at
-the centre, with their input register, and are taken by the match itself.
+both. The tile credits are counted at the centre, with their input
+register, and are taken by the match itself. The count runs a cycle behind
+the match: it still holds the tiles taken in the previous cycle, and flags
+of one and of two credits left are kept beside it, so a tile is free if a
+credit came in or if it has two credits left when it was just taken and one
+otherwise. The match then only has to reach registers, and the count is
+updated from registers alone. The free tiles are the same in every cycle as
+with a count that takes the match at once.
 Assertions in the receive ports, the crossbar and the taps check that no
 flit or credit is used twice. The port returns its credit to the router in
 the cycle after the read, and the order in which one port's responses reach
@@ -835,12 +846,18 @@ ports hold responses for the same tile: a head-of-buffer allocator gives
 229.7 GB/s in the cycle model at any depth from 5 to 9, against 281.6 GB/s
 with matching (both with a tile that never limits).
 
-By the synthesis of commit 35e6052, with the band's wire added at 30 to 40
-ps per 100 µm buffered, the closest paths are the match into the ports'
-pick registers (about +70 to +90 ps) and the buses from a port to the far
-taps, up to 470 µm (about +90 to +115 ps). These are estimates. The buses
-need repeaters about every 100 µm, because no cycle is left for a bus
-register, and the allocator's registers are placed at the band's centre.
+The allocator is a unit of its own (``gsd_rsp_alloc``, instance
+``u_rsp_xbar/u_alloc``) and is synthesized apart, against a budget that
+leaves its picks 150 ps of the cycle for the band, and the top's synthesis
+takes its netlist. Built inside the top, the allocator's outputs got a share
+of the cycle guessed at the border of the receive ports, which synthesis
+builds once for their four places, and the match into the ports' pick
+registers missed by 284 ps after placement (run 041). Built apart, the match
+comes out at about 535 ps and the credit update no longer follows it. The
+top then missed by 110.5 ps after placement, 48.2 ps after the clock tree
+and 69.5 ps when routed, all in the allocator (run 046). With the raw reset
+on a trunk of its own and a setup repair on the extracted routed top, it
+meets the period (+3.7 ps routed, run 049, section Timing budgets).
 
 Request arbiter
 ---------------
@@ -976,8 +993,8 @@ and the north row at y = 195.48 µm, so the core-side edges lie 1.08 µm from
 the die edge.
 
 * Width: 2 × 9.936 + 4 × 129.06 + 3 × 9.612 = 564.948 µm.
-* Height: 2 × 1.08 + 2 × 129.06 + 65.34 (band) = 325.620 µm.
-* Ratio: 564.948 / 325.620 = 1.73.
+* Height: 2 × 1.08 + 2 × 129.06 + 66.96 (band) = 327.240 µm.
+* Ratio: 564.948 / 327.240 = 1.73.
 
 The plan had 482 × 268 µm (1.8:1) with 108 µm tiles and a band of about 50
 µm. Both grew, but not in proportion. The tiles add about 83 µm of width and
@@ -989,7 +1006,9 @@ and at this height it would need channels wider than the 10 µm that the
 requirements allow. Rows in the channels would narrow the band (run 011,
 1.79:1), but the placer then spread the top's cells between the tiles and
 the trial global route overflowed by 283,971 tracks. So the outline is
-564.9 × 325.6 µm at 1.73:1 (run 012), and it becomes a limit at RTL freeze.
+564.9 × 327.2 µm at 1.73:1. It was drawn from the top's cell area until RTL
+freeze (325.6 µm high in run 012, 327.8 µm in run 037) and is fixed from
+then on, with cell strips of 53 rows.
 
 The top's own logic sits in the band between the rows, which runs the full
 width. Over the tiles the top has only M7, which is vertical, so every
@@ -1008,13 +1027,14 @@ because a port at either end serves every tile.
      - 25.9 + 20.8 + 15.6 = 62.3 per µm
    * - wiring strip for 1,576 wires at 70% of its tracks
      - 1,576 / 0.7 / 62.3 = 36.1 µm, drawn 36.18 µm
-   * - cell strips, 7,010 µm² of synthesized top × 1.5 for scan, repair,
-       tree and hold buffers, at 70%, over two strips of 564.9 µm
-     - 13.3 µm, drawn 13.5 µm each
+   * - cell strips, 7,381 µm² of synthesized top (RTL freeze) × 1.5 for
+       scan, repair, tree and hold buffers, at 70%, over two strips of
+       564.9 µm
+     - 14.0 µm, drawn 14.31 µm (53 rows) each
    * - halos to the tiles
      - 1.08 µm each
    * - band
-     - 2 × 1.08 + 2 × 13.5 + 36.18 = 65.34 µm
+     - 2 × 1.08 + 2 × 14.31 + 36.18 = 66.96 µm
 
 From the south row up, the band holds a halo, a cell strip along the south
 row's inner edge, the wiring strip, a cell strip along the north row's
@@ -1030,11 +1050,11 @@ allocator's registers and the request match sit at the band's centre
 
 The trial global route of run 013 uses 23% to 58% of the wiring strip's
 tracks at cuts through the middle of each tile column, so the strip does not
-need to grow. The 684 tracks of overflow that remain, at most 2 over on one
-gcell edge, are on M6 in the cell strips' first gcell rows next to the
-tiles, where the supply via stacks stand (run 014). The top of commit
-35e6052 has about 4% more cells than the one placed in run 013, whose rows
-were 60.8% full. Detailed routing of the band has not been run.
+need to grow. The routed top of run 043 fills 73.4% of its rows (60.4% after
+placement) and routes without router violations. Global route keeps a
+quarter of M2 and M3 for the detailed router and nothing of M4 to M7, where
+few pins are, and it ends with 9 tracks of overflow, which detailed routing
+clears.
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -1050,7 +1070,7 @@ were 60.8% full. Detailed routing of the band has not been run.
      - southwest corner, run north in the west channel to the band
 
 A mesh port has 130 request and 266 response wires, so a side has 792 pins.
-The band's 65.34 µm at 62.3 tracks per µm, using every other track, gives
+The band's 66.96 µm at 62.3 tracks per µm, using every other track, gives
 about 2,000 places.
 
 Clocks
@@ -1062,14 +1082,36 @@ asynchronous to ``clk``. Every crossing path carries ``set_max_delay`` of
 0.909 ns with ``set_false_path -hold`` in every mode, also in shift where
 ``clk`` runs at 10 ns, and no clock groups are declared.
 
-The clock enters at the southwest corner from the chip spine, runs north in
-the west channel to the band, then east along the middle of the band to its
-centre, on M6 and M7 with double width and spacing. From the centre a
-balanced tree reaches each tile's clock pin at the middle of its inner edge.
-The trunk buffers are spread along the band rather than clustered, because
-the lanes of the tiles beside it switch every cycle under the power virus.
-Each tile holds 134 clock gates, 129 of them in the scratchpad, so the
-tile's own tree has more gates to balance than the plan's 32.
+The clock enters at the southwest corner from the chip spine and runs east
+along the band's south cell strip to its centre, through four buffers about
+95 µm apart, with double width and spacing. From the centre a west and an
+east branch each feed two column buffers, and each column buffer drives a
+buffer at the clock pin of each of its two tiles and the roots of the band's
+trees for its share of the top's registers, one in each cell strip. The
+tree builder then builds the trees behind the top's clock gates and below
+the band roots, so that the gated branches are balanced against the plain
+registers. Given the whole of ``clk``, the builder reached the registers at
+the band's west end up to 870 ps late, because it balanced them, close to
+the root, against the east end with long detours. The trunk buffers are
+spread along the band rather than clustered, because the lanes of the tiles
+beside it switch every cycle under the power virus. Each tile holds 134
+clock gates, 129 of them in the scratchpad, so the tile's own tree has more
+gates to balance than the plan's 32.
+
+.. list-table:: Clock tree of the routed top at SS (run 049)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - figure
+   * - tile clock pins
+     - 348.0 to 369.2 ps (21.2 ps apart)
+   * - tile registers (pin plus 181.2 ps inside the tile)
+     - 529.2 to 550.5 ps
+   * - top registers, 16,830
+     - 498.1 to 595.2 ps, mean 532.9 ps
+   * - insertion, largest
+     - 595.2 ps
 
 .. list-table:: Clock targets
    :header-rows: 1
@@ -1245,7 +1287,7 @@ on the tiles' M6 pins, and a mesh on M8 and M9, which carry power only.
 
 Bumps sit on a 50 µm grid over the cluster, alternating VDD and VSS, so a
 rail's bumps are 71 µm (diagonal) to 100 µm (along a row) apart, and the
-564.9 × 325.6 µm outline holds 11 × 7 = 77 bumps (run 014). Each bump lands on
+564.9 × 327.2 µm outline holds 11 × 7 = 77 bumps (run 014). Each bump lands on
 every M9 strap of its own net under its pad, and each landing is a feed
 point for the drop analysis. The M8 and M9 pitch is set from the drop.
 
@@ -1283,6 +1325,16 @@ Timing budgets
 The lanes are about a third of the tile's cells, so SLVT goes only to the
 RMW loop, the add stages and the coalescer's compare, and the rest uses LVT
 and RVT. The share is counted by the project's own script.
+
+The routed top of run 049 meets setup at SS (+3.7 ps by the flow's timing).
+Hold at FF misses by 14.9 ps on core-side inputs (``core*_spm_wdata``,
+``core*_idx_data``, ``core*_spm_addr`` into the tiles). These nets run from
+the die edge straight to the tile's pins 1.08 µm away, where the top has no
+row, so the top cannot delay them, and in that tree the top's registers,
+against whose mean arrival the input budgets count, are clocked 9.3 ps ahead
+of the tiles' registers at FF. The fix is a hold margin of about 20 ps on the
+tile's core-side inputs, or the top's registers balanced a little after the
+tiles'. Neither is built yet.
 
 Verification
 ------------

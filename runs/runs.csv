@@ -37,3 +37,17 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 036,2026-12-24,tile,signoff,26.7,0.0,6.9,0,0,11214,68.8,whole sign-off of the run 035 tile: ir VDD 0.189% / VSS 0.181% (1.32 / 1.27 mV) and no judged DRC marker; 24 checks pass; ir and drc fail only on their stale pending rows and record has no row yet (runs/035-tile-ir-and-drc.rst)
 037,2026-12-24,cluster,place,-291.0,-24986.5,-10.8,,,10232.6,61.2,clean build of commit b4f3079 in CI's order with the tile register bus staged: register port paths down to -127 ps; the centre match into the ports' pick registers (-249 to -291 ps) remains (runs/037-cluster-register-bus-stage.rst)
 038,2026-12-24,tile,signoff,26.7,0.0,5.0,0,0,11147,68.4,whole sign-off of the clean tile build of commit f02a8ac: SIGNOFF PASS; drop 0.189% (1.32 mV); figures recorded in runs/signoff.csv (runs/038-tile-signoff-pass.rst)
+039,2026-12-24,cluster,place,-703.9,-112996.1,-6.2,,,10865.2,66.2,receive ports built flat (synthesis estimate -7 ps against -213): their gates lost the unit's name and left the mesh regions for the corner rows; rejected (runs/039-cluster-allocator.rst)
+040,2026-12-24,cluster,place,-437.2,-25290.1,-9.9,,,,,flat receive ports with their unnamed gates grouped by connectivity: match path -177 ps but reset release through tile 0 -437 ps and the centre loop alone -173 ps; rejected (runs/039-cluster-allocator.rst)
+041,2026-12-24,cluster,place,-284.0,-19734.7,-9.9,,,,,committed RTL with the reset bypass built from kit cells and test_mode bounded at the clock gates: only the centre match (-284 ps) and the register port (-126 ps) miss (runs/039-cluster-allocator.rst)
+042,2026-12-24,cluster,route,,,,3341,,,,repairs without wire coupling: placement -360.8 ps and global route still 27950 buffers and 3341 overflow; stopped before detailed routing; rejected (runs/039-cluster-allocator.rst)
+043,2026-12-24,cluster,place,-320.7,-44283.6,-8.8,,,,,allocator as its own unit in a 60 um region at the band's centre, built inside the top: rejected (runs/039-cluster-allocator.rst)
+044,2026-12-24,cluster,place,-96.8,-2391.7,-10.3,,,,,allocator synthesized apart and its netlist handed to the top: centre credit loop -96.8 ps, match -89.7 ps (runs/039-cluster-allocator.rst)
+045,2026-12-24,cluster,place,-175.5,-6590.8,-10.1,,,,,credit count a cycle behind the match: the centre loop leaves the worst paths; the port read onto the band (-175.5 ps) varies from run to run (runs/039-cluster-allocator.rst)
+046,2026-12-24,cluster,final,-69.5,-2608.1,6.1,0,0,12048.8,73.4,commit a68d4c4 to GDS: placement -110.5 ps, tree -48.2 ps, routed -69.5 ps, all in the allocator; insertion 593.5 ps; no router violation (runs/039-cluster-allocator.rst)
+047,2026-12-24,cluster,signoff,-64.9,,,,,,,first sign-off of the top on the run 046 layout, stopped in DRC: raw reset 993 ps late at tile 7, allocator -64.9 ps, 1703 ports without a buffer, stale bump copy; IR, routing, LVS, gate-level simulation and crossings pass (runs/047-cluster-first-signoff.rst)
+048,2026-12-24,cluster,route,-89.1,-3196.6,-3.7,6,0,,71.6,allocator in SLVT cells only: tree -38.2 ps but routed -89.1 ps; rejected (runs/039-cluster-allocator.rst)
+049,2026-12-24,cluster,final,3.7,0.0,-14.9,0,0,12107.2,73.7,commit 1061116 to GDS: placement -122.0 ps, tree +31.8 ps, routed +3.7 ps at SS; hold -14.9 ps on core-side inputs; a clean clone gives the same figures (runs/049-cluster-closed-setup.rst)
+050,2026-12-24,cluster,signoff,7.1,,-16.7,,,,,whole sign-off of the run 049 layout, stopped in DRC (31 of 377 windows): setup met; hold on core-side inputs, removal of cfg_rst_n in shift, 11 pins over the slew limit and the core-side port buffers open (runs/049-cluster-closed-setup.rst)
+051,2026-12-24,cluster,final,-25.5,-166.7,-16.5,19,0,12063.7,73.5,hold check kept on cfg_rst_n in the flow and the rst_n trunk left to repair: routed -25.5 ps in the allocator; rejected (runs/049-cluster-closed-setup.rst)
+052,2026-12-24,cluster,final,4.2,0.0,-14.7,30,0,12113.4,73.8,ECO round of run 049 with slew fixes by pin and two hold cells ahead of cfg_rst_n's synchronizer; sign-off slack and electrical: setup +7.1 ps, removal met, 4 pins over the slew limit, hold -16.5 ps on core-side inputs (runs/049-cluster-closed-setup.rst)
