@@ -17,11 +17,13 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 Not signed off. The RTL is frozen at commit e00bf5d. The tile signs off: `signoff run
 signoff/gsd_tile.toml` ends in SIGNOFF PASS on a clean build (run 038), and its RTL,
-constraints and flow are unchanged since. Both levels go to GDS in CI. The top closes setup at
-SS once routed (+3.7 ps by the flow's own timing, run 049) and has a whole sign-off run (run 050),
-which is not clean: see Open below and `signoff/pending`, where every open item stands with its
-figure. The figures below come from commit 232349e, for the top from run 049 (its layout) and
-run 050 (its sign-off), and from the runs named in the table.
+constraints and flow are unchanged since. Both levels go to GDS in CI. The top meets setup at
+SS once routed (+4.2 ps by the flow's timing, +7.1 ps by sign-off, run 052). Its whole sign-off
+run (run 050) was stopped in DRC, and of the rest, hold on the core-side inputs, four pins over
+the slew limit and the core-side port buffers stay open: see Open below and `signoff/pending`,
+where every open item stands with its figure. The figures below come from commit 16ee554 (the
+layout of run 052, which a clean clone rebuilds), the testbench of commit e00bf5d, and the runs
+named in the table.
 
 Closed:
 
@@ -30,24 +32,30 @@ Closed:
 - mutants (28 of 30 over all modules at both levels) and coverage at both levels;
 - the tile: SIGNOFF PASS at every check that applies (run 038), with the drop at 0.189% of its 0.5% share;
 - the top: setup at SS after routing, router violations, equivalence with the RTL, crossings, the
-  power grid against its bumps, LVS by trace, gate-level simulation (run 050).
+  power grid and the drop against its bumps, LVS by trace (run 050), removal at every
+  synchronizer (run 052).
 
 Open:
 
-- hold at FF on the top's core-side inputs, -14.9 ps (run 049): the core-side nets run straight
-  from the die edge to the tiles' pins, where the top has no row for a delay cell, and in this
-  tree the top's registers are clocked 9.3 ps ahead of the tiles' at FF;
+- hold at FF on the top's core-side inputs, -16.5 ps at sign-off (run 052): the core-side nets
+  run straight from the die edge to the tiles' pins, where the top has no row for a delay cell,
+  and in this tree the top's registers are clocked about 9 ps ahead of the tiles' at FF;
+- four pins over the slew limit: the first leg of the rst_n trunk and three repeaters of the
+  register port in the west channel (run 052);
 - a buffer at each core-side port of the top, which sign-off asks for at every port;
+- DRC of the top, which was not run to its end (about three hours at six cores);
 - the project goal of 280 GB/s at exactly half duplicates (271.14 GB/s), which the 32-entry
   tracker of the specification does not allow at a mesh round trip of up to 11 cycles;
-- the remaining items of run 050, listed in `signoff/pending`.
+- the checks that the stopped run 050 did not reach on this layout: routing and gate-level
+  simulation (which passed on the layout of run 046, run 047), clocks, sdc, constrained,
+  exceptions, levels and goals.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 909 ps, slack >= 0 | tile +26.7 ps; top routed +3.7 ps (flow), after placement -122.0 ps with ideal clocks | run 038; run 049 |
-| hold at FF | slack >= 0 | tile +5.0 ps; top -14.9 ps on core-side inputs | run 038; run 049 |
+| core clock, setup at SS (0.63 V, 100 C) | 909 ps, slack >= 0 | tile +26.7 ps; top +7.1 ps (sign-off), after placement -122.0 ps with ideal clocks | run 038; runs 052, 049 |
+| hold at FF | slack >= 0 | tile +5.0 ps; top -16.5 ps on core-side inputs | run 038; run 052 |
 | workload throughput (power virus) | >= 280 GB/s | 281.44 GB/s | testbench, commit e00bf5d |
 | half-duplicate throughput (project goal) | >= 280 GB/s | 271.14 GB/s (open) | testbench, commit e00bf5d |
 | random-port stress | 244 to 252 GB/s expected | 247.02 GB/s | testbench, commit e00bf5d |
@@ -58,7 +66,7 @@ Open:
 | outline | about 1.8:1, channels <= 10 um | 564.948 x 327.240 um, 1.73:1, channels 9.6 to 9.9 um; fixed at RTL freeze | specification, section Floorplan |
 | SLVT share | <= 35% of cells | tile 6.1%; top 4.2% synthesized, 20.7% routed | runs 010, 049 |
 | static IR drop, tile (at the virus power) | <= 0.5% | 0.189% (1.32 mV, worst rail) | run 038 |
-| static IR drop, top (at the virus power) | <= 1.9% | see run 050 | run 050 |
+| static IR drop, top (at the virus power) | <= 1.9% | VDD 0.62% (4.33 mV), VSS 0.86% (6.00 mV), fed at the 77 bumps | run 050 |
 | cells | tile <= 74,000, top <= 50,000 | tile 58,443 synthesized, 65,801 routed; top 40,564 synthesized | run 001; run 038; run 049 |
 
 ## Layout
