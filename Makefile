@@ -325,5 +325,5 @@ check-floorplan: $(T)/place/gsd_tile.def $(C)/place/gsd_cluster.def
 signoff: final-tile slvt-tile views-tile image-tile final-cluster image-cluster slvt-cluster
 	signoff run signoff/gsd_tile.toml
 	signoff run signoff/gsd_cluster.toml
-	$(MAKE) flat-timing clock-report ir-maps
+	$(MAKE) -f scripts/analysis.mk flat-timing clock-report ir-maps
 	$(MAKE) scan-flush-tile scan-flush-cluster VERIFY_TILE_STAGE=final VERIFY_CLUSTER_STAGE=final
