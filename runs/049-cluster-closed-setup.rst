@@ -65,3 +65,15 @@ Setup and removal are met. What is left:
   in the west channel.
 * A buffer on each core-side port.
 * DRC, which needs about three hours at six cores for the top.
+
+Run 053 is a whole sign-off of the run 052 layout, the one that commit 16ee554 rebuilds. It was
+stopped in DRC after 28 of its 377 windows (about 25 minutes at six cores), and every check that
+had reported passed but slack and electrical, with the figures above: lock, rebuilt, placement,
+size, structure, design, crossings, parasitics, corners, grid, equiv, bench, rtl, coverage,
+power, macros, lvs, gatesim, ir (VDD 0.62%, VSS 0.86% against 1.9%) and routing.
+
+Run 054 tried to close the core-side hold in the tree: the tiles' clock buffers hang on the
+branches and the top's band roots one buffer lower. After the tree the top's registers came 15.8
+ps after the tiles' at SS and 5.2 ps at FF, where about 20 ps are needed, setup held (+28.2 ps),
+and the routed top went to -11.4 ps with 411 tracks of overflow; the ECO round then stopped on 19
+layout faults at extraction. It was not pursued in this session.

@@ -51,3 +51,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 050,2026-12-24,cluster,signoff,7.1,,-16.7,,,,,whole sign-off of the run 049 layout, stopped in DRC (31 of 377 windows): setup met; hold on core-side inputs, removal of cfg_rst_n in shift, 11 pins over the slew limit and the core-side port buffers open (runs/049-cluster-closed-setup.rst)
 051,2026-12-24,cluster,final,-25.5,-166.7,-16.5,19,0,12063.7,73.5,hold check kept on cfg_rst_n in the flow and the rst_n trunk left to repair: routed -25.5 ps in the allocator; rejected (runs/049-cluster-closed-setup.rst)
 052,2026-12-24,cluster,final,4.2,0.0,-14.7,30,0,12113.4,73.8,ECO round of run 049 with slew fixes by pin and two hold cells ahead of cfg_rst_n's synchronizer; sign-off slack and electrical: setup +7.1 ps, removal met, 4 pins over the slew limit, hold -16.5 ps on core-side inputs (runs/049-cluster-closed-setup.rst)
+053,2026-12-24,cluster,signoff,7.1,,-16.5,,,,,whole sign-off of the run 052 layout, stopped in DRC after 28 of 377 windows: every check that reported passes but slack (hold on core-side inputs) and electrical (4 slew pins, core-side port buffers) (runs/049-cluster-closed-setup.rst)
+054,2026-12-24,cluster,route,-11.4,-37.8,-34.3,411,0,,74.2,tiles' clock pins fed from the branches and the top's band roots one buffer lower (top 15.8 ps after the tiles at SS): ECO extraction stopped on 19 layout faults; not finished, rejected for this session (runs/049-cluster-closed-setup.rst)

@@ -19,7 +19,7 @@ Not signed off. The RTL is frozen at commit e00bf5d. The tile signs off: `signof
 signoff/gsd_tile.toml` ends in SIGNOFF PASS on a clean build (run 038), and its RTL,
 constraints and flow are unchanged since. Both levels go to GDS in CI. The top meets setup at
 SS once routed (+4.2 ps by the flow's timing, +7.1 ps by sign-off, run 052). Its whole sign-off
-run (run 050) was stopped in DRC, and of the rest, hold on the core-side inputs, four pins over
+run (run 053) was stopped in DRC, and of the rest, hold on the core-side inputs, four pins over
 the slew limit and the core-side port buffers stay open: see Open below and `signoff/pending`,
 where every open item stands with its figure. The figures below come from commit 16ee554 (the
 layout of run 052, which a clean clone rebuilds), the testbench of commit e00bf5d, and the runs
@@ -31,9 +31,9 @@ Closed:
 - both protocol models (`make model`), and the workload's locked throughput goal in the testbench;
 - mutants (28 of 30 over all modules at both levels) and coverage at both levels;
 - the tile: SIGNOFF PASS at every check that applies (run 038), with the drop at 0.189% of its 0.5% share;
-- the top: setup at SS after routing, router violations, equivalence with the RTL, crossings, the
-  power grid and the drop against its bumps, LVS by trace (run 050), removal at every
-  synchronizer (run 052).
+- the top: setup at SS after routing, removal at every synchronizer, router violations,
+  equivalence with the RTL, crossings, the power grid and the drop against its bumps, LVS by
+  trace, gate-level simulation and the routing checks (run 053).
 
 Open:
 
@@ -46,9 +46,8 @@ Open:
 - DRC of the top, which was not run to its end (about three hours at six cores);
 - the project goal of 280 GB/s at exactly half duplicates (271.14 GB/s), which the 32-entry
   tracker of the specification does not allow at a mesh round trip of up to 11 cycles;
-- the checks that the stopped run 050 did not reach on this layout: routing and gate-level
-  simulation (which passed on the layout of run 046, run 047), clocks, sdc, constrained,
-  exceptions, levels and goals.
+- the checks that the stopped run 053 did not reach: clocks, sdc, constrained, exceptions,
+  levels and goals.
 
 ## Targets and results
 
@@ -66,7 +65,7 @@ Open:
 | outline | about 1.8:1, channels <= 10 um | 564.948 x 327.240 um, 1.73:1, channels 9.6 to 9.9 um; fixed at RTL freeze | specification, section Floorplan |
 | SLVT share | <= 35% of cells | tile 6.1%; top 4.2% synthesized, 20.7% routed | runs 010, 049 |
 | static IR drop, tile (at the virus power) | <= 0.5% | 0.189% (1.32 mV, worst rail) | run 038 |
-| static IR drop, top (at the virus power) | <= 1.9% | VDD 0.62% (4.33 mV), VSS 0.86% (6.00 mV), fed at the 77 bumps | run 050 |
+| static IR drop, top (at the virus power) | <= 1.9% | VDD 0.62% (4.33 mV), VSS 0.86% (6.00 mV), fed at the 77 bumps | runs 050, 053 |
 | cells | tile <= 74,000, top <= 50,000 | tile 58,443 synthesized, 65,801 routed; top 40,564 synthesized | run 001; run 038; run 049 |
 
 ## Layout
