@@ -55,6 +55,7 @@ Open:
 |---|---|---|---|
 | core clock, setup at SS (0.63 V, 100 C) | 909 ps, slack >= 0 | tile +26.7 ps; top +7.1 ps (sign-off), after placement -122.0 ps with ideal clocks | run 038; runs 052, 049 |
 | hold at FF | slack >= 0 | tile +5.0 ps; top -16.5 ps on core-side inputs | run 038; run 052 |
+| flat timing of both levels, func mode (own script, routed netlists and extracted wires) | slack >= 0 | SS setup met, +76.6 ps worst across the tile boundary; FF hold -9.9 ps on the same core-side inputs | run 052 layout, `make -f scripts/analysis.mk flat-timing FLAT_STAGE=final FLAT_MODES=func` |
 | workload throughput (power virus) | >= 280 GB/s | 281.44 GB/s | testbench, commit e00bf5d |
 | half-duplicate throughput (project goal) | >= 280 GB/s | 271.14 GB/s (open) | testbench, commit e00bf5d |
 | random-port stress | 244 to 252 GB/s expected | 247.02 GB/s | testbench, commit e00bf5d |
