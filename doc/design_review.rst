@@ -139,7 +139,9 @@ Findings
      - Handshake outputs gated by the asynchronous reset; clocks run in
        reset.
      - ``reset_core``, ``reset_cfg`` and ``reset_both`` (resets in
-       mid-traffic and mid-handshake, accesses in the first cycle after)
+       mid-traffic and mid-handshake, accesses in the first cycle after);
+       ``reset_both`` also in test mode, with both resets through the
+       synchronizers' bypass
    * - R15
      - A core scratchpad write can race an RMW of the same slot, or be lost
        just after reset.

@@ -19,7 +19,7 @@ Outline and pins
    * - item
      - value
    * - outline
-     - 564.948 × 327.240 µm (1.73:1), with the tile at 129.06 µm square;
+     - 564.948 × 327.780 µm (1.72:1), with the tile at 129.06 µm square;
        fixed at RTL freeze (the plan's 482 × 268 µm at 1.8:1 assumed
        37,000 cells a tile)
    * - mesh ports 0 and 1

@@ -12,7 +12,7 @@ the 8x4 request arbiter and the register port.
 
 The RTL is frozen at commit e00bf5d. A later change needs a reason from a
 report, a review or a failing test, and is named with it in the run records.
-The outline of the top (564.948 × 327.240 µm) and the tile's side (129.06 µm)
+The outline of the top (564.948 × 327.780 µm) and the tile's side (129.06 µm)
 are fixed with it (section Floorplan).
 
 What is seen at the ports and registers, with every format, credit count and
@@ -988,13 +988,15 @@ Cluster
 
 Tiles sit four across and two high. Tile k of a row (k = 0 to 3) is placed
 at x = 9.936 + 138.672 k µm, so the west and east edge channels are 9.9 µm
-and the channels between tiles 9.6 µm. The south row sits at y = 1.08 µm
-and the north row at y = 195.48 µm, so the core-side edges lie 1.08 µm from
-the die edge.
+and the channels between tiles 9.6 µm. The south row sits at y = 1.35 µm
+and the north row at y = 196.29 µm, so the core-side edges lie 1.35 µm from
+the die edge. Between each core-side edge and the die edge run three rows
+(0.27 to 1.08 µm from the edge) that hold the core ports' buffers and their
+hold cells, and one empty row keeps them off the tile.
 
 * Width: 2 × 9.936 + 4 × 129.06 + 3 × 9.612 = 564.948 µm.
-* Height: 2 × 1.08 + 2 × 129.06 + 66.96 (band) = 327.240 µm.
-* Ratio: 564.948 / 327.240 = 1.73.
+* Height: 2 × 1.35 + 2 × 129.06 + 66.96 (band) = 327.780 µm.
+* Ratio: 564.948 / 327.780 = 1.72.
 
 The plan had 482 × 268 µm (1.8:1) with 108 µm tiles and a band of about 50
 µm. Both grew, but not in proportion. The tiles add about 83 µm of width and
@@ -1006,9 +1008,12 @@ and at this height it would need channels wider than the 10 µm that the
 requirements allow. Rows in the channels would narrow the band (run 011,
 1.79:1), but the placer then spread the top's cells between the tiles and
 the trial global route overflowed by 283,971 tracks. So the outline is
-564.9 × 327.2 µm at 1.73:1. It was drawn from the top's cell area until RTL
-freeze (325.6 µm high in run 012, 327.8 µm in run 037) and is fixed from
-then on, with cell strips of 53 rows.
+564.9 × 327.8 µm at 1.72:1. It was drawn from the top's cell area until RTL
+freeze (325.6 µm high in run 012, 327.8 µm in run 037), with cell strips of
+53 rows. After the freeze the port strips added 0.54 µm (run 056). Before
+them the core ports ran straight from the die edge to the tile pins 1.08 µm
+away, so sign-off found no buffer on 1,657 ports and the top could not
+delay them for hold.
 
 The top's own logic sits in the band between the rows, which runs the full
 width. Over the tiles the top has only M7, which is vertical, so every
@@ -1039,9 +1044,14 @@ because a port at either end serves every tile.
 From the south row up, the band holds a halo, a cell strip along the south
 row's inner edge, the wiring strip, a cell strip along the north row's
 inner edge and a halo. The wiring strip has no rows and a hard placement
-blockage. Rows exist only in the cell strips and in the southwest corner of
-the west channel, below 40 µm, for the clock, register port and test entry
-(run 012). Each tile's crossbar tap and queue slots sit in the cell strip at
+blockage. Rows exist only in the cell strips, in the port strips along the
+north and south die edges, and in the southwest corner of the west channel,
+below 40 µm, for the clock, register port and test entry (run 012). Each
+core port's buffer is placed in front of its port before global placement,
+and the port strips are blocked until placement ends, because the placer
+drew the buffers up into the band and filled the strips with mesh logic.
+The port strips' rails are fed by the M7 straps in the channels between
+tiles, where they cross them. Each tile's crossbar tap and queue slots sit in the cell strip at
 that tile's column, beside its inner edge. The mesh receive and transmit
 units of ports 0 and 1 are held to the band's first 150 µm and those of
 ports 2 and 3 to its last 150 µm, beside their pins (run 013). The response
@@ -1327,14 +1337,13 @@ RMW loop, the add stages and the coalescer's compare, and the rest uses LVT
 and RVT. The share is counted by the project's own script.
 
 The routed top of run 049 meets setup at SS (+3.7 ps by the flow's timing).
-Hold at FF misses by 14.9 ps on core-side inputs (``core*_spm_wdata``,
-``core*_idx_data``, ``core*_spm_addr`` into the tiles). These nets run from
-the die edge straight to the tile's pins 1.08 µm away, where the top has no
-row, so the top cannot delay them, and in that tree the top's registers,
-against whose mean arrival the input budgets count, are clocked 9.3 ps ahead
-of the tiles' registers at FF. The fix is a hold margin of about 20 ps on the
-tile's core-side inputs, or the top's registers balanced a little after the
-tiles'. Neither is built yet.
+Hold at FF missed by about 16 ps on core-side inputs (``core*_spm_wdata``,
+``core*_idx_data``, ``core*_spm_addr`` into the tiles), because these nets
+ran from the die edge straight to the tile's pins, where the top had no row,
+and the top's registers, against whose mean arrival the input budgets count,
+are clocked about 9 ps ahead of the tiles' registers at FF. Since run 056 each
+core port has a buffer in the port strip in front of its tile, and hold
+repair adds its delay cells there (+4.8 ps at FF by the flow's timing).
 
 Verification
 ------------

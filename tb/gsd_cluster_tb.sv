@@ -24,6 +24,7 @@ module gsd_cluster_tb;
   logic cfg_clk = 1'b0;
   logic rst_n = 1'b0;
   logic cfg_rst_n = 1'b0;
+  logic test_mode = 1'b0;
 
   initial begin : clk_gen
     wait (clocks_on);
@@ -92,7 +93,7 @@ module gsd_cluster_tb;
     .rst_n (rst_n),
     .cfg_rst_n (cfg_rst_n),
     .scan_en (1'b0),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .scan_in (36'h0),
     .scan_out (scan_out),
     .mesh0_req_valid (mesh_req_valid[0]),
@@ -1266,6 +1267,23 @@ module gsd_cluster_tb;
     cfg_rst_n = 1'b1;
   endtask
 
+  // In test mode the resets reach the logic through the synchronizers'
+  // bypass, so a tester changes them a fixed delay after its clock edge,
+  // as it does the scan data.
+  localparam real TESTER_DELAY_NS = 0.18;
+
+  task automatic tester_core_reset(logic level);
+    @(posedge clk);
+    #(TESTER_DELAY_NS);
+    rst_n = level;
+  endtask
+
+  task automatic tester_cfg_reset(logic level);
+    @(posedge cfg_clk);
+    #(TESTER_DELAY_NS);
+    cfg_rst_n = level;
+  endtask
+
   // an index and a scratchpad write into slot 0 of every tile, offered in
   // the first cycle after the core reset ends; both are taken within
   // RST_EXIT_MAX cycles
@@ -2295,6 +2313,64 @@ module gsd_cluster_tb;
     check_counters(8'b0000_0001, 1'b1);
   endtask
 
+  // Capture in test mode (test_mode high, scan_en low). test_mode is static,
+  // so it changes only while both resets are asserted, and functional
+  // operation starts again with a functional reset.
+  task automatic test_mode_capture();
+    longint start;
+    longint flits;
+
+    // enter test mode under both resets
+    core_reset_fall();
+    cfg_reset_fall();
+    cycles(4);
+    test_mode = 1'b1;
+    cycles(RST_N_MIN);
+    tester_cfg_reset(1'b1);
+    tester_core_reset(1'b1);
+
+    // one index into every tile, retired through the mesh
+    flits = requests_sent();
+    fork
+      first_cycle_accesses();
+      reg_expect(REG_ID, ID_VALUE, "ID in test mode");
+    join
+    start = cycle;
+    while (!all_quiet() && cycle - start < 500) cycles(1);
+    if (!all_quiet()) begin
+      fail($sformatf("test mode: indices not retired 500 cycles after the reset ends, %0d request flits seen at the mesh ports",
+                     requests_sent() - flits));
+      report_state();
+      finish_run();
+    end
+
+    // registers and traffic in test mode
+    setup_cluster('0, 1'b0);
+    preload('1, PRELOAD_INT);
+    for (int t = 0; t < n_tiles; t++) offer_stream(t, 8, 2, rand32());
+    wait_quiet(2000);
+    check_counters(8'b1000_0000, 1'b1);
+    drain('1);
+
+    // back to functional mode under both resets
+    tester_core_reset(1'b0);
+    core_fall_ns = $realtime;
+    core_reset_fell();
+    rebase_counters();
+    tester_cfg_reset(1'b0);
+    cfg_fall_ns = $realtime;
+    cycles(4);
+    test_mode = 1'b0;
+    cfg_reset_rise();
+    core_reset_rise();
+    fork
+      first_cycle_accesses();
+      reg_expect(REG_SCRATCH, 32'h0, "SCRATCH after leaving test mode");
+    join
+    wait_quiet(3000);
+    drain('1);
+  endtask
+
   task automatic test_reset_both();
     logic [31:0] value;
     bit completed;
@@ -2355,6 +2431,7 @@ module gsd_cluster_tb;
       check_counters(8'b0010_0100, 1'b1);
       drain('1);
     end
+    test_mode_capture();
     setup_cluster('0, 1'b0);
     preload('1, PRELOAD_INT);
     for (int t = 0; t < n_tiles; t++) offer_stream(t, 20, 2, rand32());
@@ -2425,7 +2502,7 @@ module gsd_cluster_tb;
       "mixed": begin watchdog_cycles = 30000; test_mixed(); end
       "reset_core": begin watchdog_cycles = 30000; test_reset_core(); end
       "reset_cfg": begin watchdog_cycles = 30000; test_reset_cfg(); end
-      "reset_both": begin watchdog_cycles = 30000; test_reset_both(); end
+      "reset_both": begin watchdog_cycles = 40000; test_reset_both(); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

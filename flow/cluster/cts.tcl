@@ -34,12 +34,26 @@ foreach pin [all_registers -clock [get_clocks cfg_clk] -clock_pins] {
   }
 }
 
-# Cell strips of the band, each from its lowest to its highest row
+# Cell strips of the band, each from its lowest to its highest row; the port strips along the
+# die edges are left out
+set band_low [$die yMin]
+set band_high [$die yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box yMax] < $band_middle} {
+      set band_low [expr {max($band_low, [$box yMax])}]
+    } else {
+      set band_high [expr {min($band_high, [$box yMin])}]
+    }
+  }
+}
 set strips(south) {}
 set strips(north) {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMin] > 20 * $dbu || [$box xMax] < [$die xMax] - 20 * $dbu} {
+  if {[$box xMin] > 20 * $dbu || [$box xMax] < [$die xMax] - 20 * $dbu
+      || [$box yMin] < $band_low || [$box yMax] > $band_high} {
     continue
   }
   set side [expr {[$box yMin] < $band_middle ? "south" : "north"}]

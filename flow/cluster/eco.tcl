@@ -38,6 +38,9 @@ if {[sta::worst_slack -min -corner fast] < $hold_margin} {
 # wire, before the pin, or after the driver when the driver's own pin is over.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 unset_dont_touch [get_cells -quiet rst_n_trunk*_buffer]
+# The limit here is 280 ps against Liberty's 320, which leaves a margin for sign-off's own
+# extraction and timing.
+set_max_transition 280 [current_design]
 with_output_to_variable slew_report { report_check_types -max_slew -violators }
 set fixed {}
 set added 0

@@ -37,8 +37,14 @@ set edge_channel [snap_down $channel_max $column_grid]
 set column_pitch [snap_down [expr {$tile_width + $channel_max}] $column_grid]
 set die_width [snap_up [expr {2 * $edge_channel + 3 * $column_pitch + $tile_width}] 0.054]
 
-# Rows: core-side tile edges about 1 um from the die edge, 1.08 um halo between a tile and the band's cells
-set edge_margin [snap_up 1.0 $row_height]
+# Rows: core-side tile edges 1.35 um from the die edge, with three rows below them for the core
+# ports' buffers and hold cells; 1.08 um halo between a tile and the band's cells. The rows keep
+# 1.08 um from the west and east edges, clear of the mesh pins on M2.
+set core_margin $row_height
+set core_side_margin [snap_up 1.0 $row_height]
+set port_rows [setting PORT_STRIP_ROWS 3]
+set port_gap $row_height
+set edge_margin [expr {$core_margin + $port_rows * $row_height + $port_gap}]
 set tile_halo [setting BAND_TILE_HALO 1.08]
 set tile_rows_height [snap_up $tile_height $row_height]
 
@@ -47,7 +53,7 @@ set bus_wires [llength [get_ports {mesh*_rsp_valid mesh*_rsp_tag* mesh*_rsp_flit
 set wiring_use [setting BAND_WIRING_USE 0.70]
 set trial_height [expr {2 * $tile_height + 60.0}]
 initialize_floorplan -die_area [list 0 0 $die_width $trial_height] \
-  -core_area [list $edge_margin $edge_margin [expr {$die_width - $edge_margin}] [expr {$trial_height - $edge_margin}]] \
+  -core_area [list $core_side_margin $core_margin [expr {$die_width - $core_side_margin}] [expr {$trial_height - $core_margin}]] \
   -site $site
 source $platform/openRoad/make_tracks.tcl
 set window 8.64
@@ -72,14 +78,14 @@ set wiring_height [snap_up [setting BAND_WIRING_HEIGHT [expr {$bus_wires / ($wir
 # the use that the current netlist would ask for.
 set cell_growth 1.5
 set netlist_area [standard_cell_area]
-set core_width [expr {$die_width - 2 * $edge_margin}]
+set core_width [expr {$die_width - 2 * $core_side_margin}]
 set strip_height [snap_up [setting BAND_CELL_HEIGHT 14.31] $row_height]
 set cell_use [expr {$netlist_area * $cell_growth / (2 * $core_width * $strip_height)}]
 set band_height [expr {2 * $tile_halo + 2 * $strip_height + $wiring_height}]
 set die_height [expr {2 * $edge_margin + 2 * $tile_rows_height + $band_height}]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $edge_margin $edge_margin [expr {$die_width - $edge_margin}] [expr {$die_height - $edge_margin}]] \
+  -core_area [list $core_side_margin $core_margin [expr {$die_width - $core_side_margin}] [expr {$die_height - $core_margin}]] \
   -site $site
 source $platform/openRoad/make_tracks.tcl
 
@@ -100,18 +106,24 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus FIRM
 }
 
-# Rows only in the band's cell strips, and at the southwest corner of the west edge channel,
-# where the clock, the register port and the test pins come in; further rows in the channel
-# filled up with mesh logic, which then crowded the channel. The wiring strip gets a hard
-# blockage too, so that no cell lands on the bus tracks.
+# Rows in the band's cell strips, in the port strips between the die edge and each tile's
+# core-side edge, and at the southwest corner of the west edge channel, where the clock, the
+# register port and the test pins come in. Further rows in the channel filled up with mesh logic,
+# which then crowded the channel. The wiring strip gets a hard blockage too, so that no cell
+# lands on the bus tracks.
 set entry_top [expr {round(40.0 * $dbu)}]
+set cells_bottom [expr {round(($band_bottom + $tile_halo) * $dbu)}]
+set cells_top [expr {round(($band_top - $tile_halo) * $dbu)}]
 set strip_bottom [expr {$band_bottom + $tile_halo + $strip_height}]
 set strip_top [expr {$strip_bottom + $wiring_height}]
+set south_ports_top [expr {round(($edge_margin - $port_gap) * $dbu)}]
+set north_ports_bottom [expr {round(($die_height - $edge_margin + $port_gap) * $dbu)}]
 set entry_right [expr {round(($edge_channel - $tile_halo) * $dbu)}]
 set site_width [[lindex [$block getRows] 0] getSpacing]
+set port_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set in_cells [expr {[$box yMin] >= round($band_bottom * $dbu) && [$box yMax] <= round($band_top * $dbu)}]
+  set in_cells [expr {[$box yMin] >= $cells_bottom && [$box yMax] <= $cells_top}]
   set in_strip [expr {[$box yMin] >= round($strip_bottom * $dbu) && [$box yMax] <= round($strip_top * $dbu)}]
   if {$in_cells && !$in_strip} {
     continue
@@ -122,7 +134,9 @@ foreach row [$block getRows] {
   set x [$box xMin]
   set y [$box yMin]
   odb::dbRow_destroy $row
-  if {!$in_strip && $y + [$box dy] <= $entry_top} {
+  if {[$box yMax] <= $south_ports_top || [$box yMin] >= $north_ports_bottom} {
+    lappend port_rows [list $name $site $y $orient]
+  } elseif {!$in_cells && !$in_strip && [$box yMax] <= $entry_top} {
     set sites [expr {($entry_right - $x) / $site_width}]
     odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $site_width
   }
@@ -133,6 +147,36 @@ set blockage [odb::dbBlockage_create $block 0 [expr {round($strip_bottom * $dbu)
 # Taps, with the rows cut back from the tiles by the halo
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $tile_halo -halo_width_y $tile_halo
+
+# Port strips along the north and south edges. They run the die's full width, so that their
+# rails meet the M7 straps in the channels between tiles, which feed them. They are added after
+# the taps, because tapcell took them out with the tiles' halo, and get their end caps and taps
+# here: one at each end and one every 25 um.
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+set tap_width [$tap_master getWidth]
+set tap_pitch [expr {round(25.0 * $dbu / $site_width) * $site_width}]
+set port_taps 0
+foreach port_row $port_rows {
+  lassign $port_row name site y orient
+  foreach span [list [list [[$block getCoreArea] xMin] [[$block getCoreArea] xMax]]] {
+    lassign $span left right
+    set sites [expr {($right - $left) / $site_width}]
+    odb::dbRow_create $block ${name}_[expr {$left / $site_width}] $site $left $y $orient HORIZONTAL $sites $site_width
+    set places {}
+    for {set x $left} {$x < $right - $tap_width} {incr x $tap_pitch} {
+      lappend places $x
+    }
+    lappend places [expr {$right - $tap_width}]
+    foreach x $places {
+      set tap [odb::dbInst_create $block $tap_master PORT_TAP_$port_taps]
+      $tap setOrient $orient
+      $tap setLocation $x $y
+      $tap setPlacementStatus FIRM
+      incr port_taps
+    }
+  }
+}
+utl::info FLW 23 "[llength $port_rows] port strip rows, $port_taps taps in them."
 
 # Supply connections of every cell, so that each stage can count open supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -153,6 +197,7 @@ puts $out "tile_um [um $tile_width] [um $tile_height]"
 puts $out "edge_channel_um [um $edge_channel]"
 puts $out "tile_channel_um [um [expr {$column_pitch - $tile_width}]]"
 puts $out "edge_margin_um [um $edge_margin]"
+puts $out "port_strip_rows $port_rows"
 puts $out "tile_halo_um [um $tile_halo]"
 puts $out "cell_strip_um [um $strip_height] from [format %.0f $netlist_area] um2 of cells, growth $cell_growth, use [format %.2f $cell_use]"
 puts $out "wiring_strip_um [um $wiring_height] [um $strip_bottom] [um $strip_top]"

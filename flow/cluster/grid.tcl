@@ -56,10 +56,12 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $mesh_pitch -spacing
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $mesh_pitch -spacing [expr {$mesh_pitch / 2 - $m9_width}] \
   -offset $m9_offset -starts_with POWER -extend_to_boundary
 
-# Via stacks from the rails to M7 are two cuts wide, so that they block few routing tracks in the
-# band; the arrays M8 to M9 and M6 to M7 keep the cut pitch that the rule deck accepts.
+# Via stacks from the rails to M7 are one cut wide, so that they block few routing tracks in the
+# band. At two cuts the M5 landings bent and the V6 cuts stood 34 nm apart, which the rule deck
+# refuses (sign-off run 055). The arrays M8 to M9 and M6 to M7 keep the cut pitch that the deck
+# accepts.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -max_columns 2
+add_pdn_connect -grid core -layers {M2 M7} -max_columns 1
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

@@ -40,7 +40,9 @@ proc compare_bits {a b} {
   return [expr {$bit_a - $bit_b}]
 }
 
-# Core ports: same layer and x as the tile pin they feed, on the die edge that the tile faces
+# Core ports: same layer and x as the tile pin they feed, on the die edge that the tile faces.
+# They end short of the port strip's first rail, whose via stacks stood too close to longer pins.
+set core_pin_length 0.12
 set core_ports 0
 foreach bterm [$block getBTerms] {
   # A netlist with split buses escapes the brackets
@@ -55,11 +57,11 @@ foreach bterm [$block getBTerms] {
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set width [layer_width $layer]
   if {$index < 4} {
-    set y [expr {$pin_length / 2}]
+    set y [expr {$core_pin_length / 2}]
   } else {
-    set y [expr {double([$die yMax]) / $dbu - $pin_length / 2}]
+    set y [expr {double([$die yMax]) / $dbu - $core_pin_length / 2}]
   }
-  place_pin -pin_name [$bterm getName] -layer $layer -location [list $x $y] -pin_size [list $width $pin_length]
+  place_pin -pin_name [$bterm getName] -layer $layer -location [list $x $y] -pin_size [list $width $core_pin_length]
   incr core_ports
 }
 

@@ -11,13 +11,16 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* ICG*}
 
 # Mesh receive and transmit units at the band end beside their pins: ports 0 and 1 west, 2 and 3 east
 set die [$block getDieArea]
-set band_low [$die yMax]
-set band_high [$die yMin]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMin] > round(20 * $dbu)} {
-    set band_low [expr {min($band_low, [$box yMin])}]
-    set band_high [expr {max($band_high, [$box yMax])}]
+set band_low [$die yMin]
+set band_high [$die yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+      set band_low [expr {max($band_low, [$box yMax])}]
+    } else {
+      set band_high [expr {min($band_high, [$box yMin])}]
+    }
   }
 }
 set mesh_reach [setting MESH_REGION_UM 150]
@@ -41,25 +44,89 @@ if {$mesh_reach > 0} {
   }
 }
 
-# A buffer on every port but the core side's. The core-side ports run straight to the tiles'
-# pins, 1.08 um away, where the top has no rows, and the tiles buffer them inside.
+# A buffer on every port. The core ports' buffers go into the port strips in front of their tiles,
+# where hold repair later adds the delay that the tiles' inputs need.
 buffer_ports
-set core_buffers {}
+
+# Global placement drew the core ports' buffers up into the band, 130 um from their ports, and
+# filled the strips with mesh logic. So each buffer is put in front of its port by hand, in
+# the first of the strip's rows with room, and stays there, and the strips are blocked until
+# placement is done.
+set die_top [$die yMax]
+set strip_rows {south {} north {}}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= round(1.35 * $dbu)} {
+    dict lappend strip_rows south $row
+  } elseif {[$box yMin] >= $die_top - round(1.35 * $dbu)} {
+    dict lappend strip_rows north $row
+  }
+}
+set port_buffers {south {} north {}}
 foreach bterm [$block getBTerms] {
   if {![string match core* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
     continue
   }
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
   foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
-      lappend core_buffers [$inst getName]
+    if {![[$inst getMaster] isBlock]} {
+      dict lappend port_buffers [expr {$pin_y < $die_top / 2 ? "south" : "north"}] [list $pin_x $inst]
     }
   }
 }
-if {[llength $core_buffers]} {
-  remove_buffers {*}[get_cells $core_buffers]
+set placed_buffers 0
+foreach side {south north} {
+  set rows [dict get $strip_rows $side]
+  if {[llength $rows] == 0} {
+    utl::error FLW 36 "No port strip rows on the $side edge."
+  }
+  set site [[lindex $rows 0] getSpacing]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[string match PORT_TAP_* [$inst getName]]} {
+      lappend taps [list [[$inst getBBox] yMin] [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+  }
+  foreach row $rows {
+    set free($row) [[$row getBBox] xMin]
+  }
+  foreach entry [lsort -integer -index 0 [dict get $port_buffers $side]] {
+    lassign $entry want inst
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach row $rows {
+      set box [$row getBBox]
+      set x [expr {max($free($row), [$box xMin] + (($want - $width / 2 - [$box xMin]) / $site) * $site)}]
+      foreach tap $taps {
+        lassign $tap tap_y tap_left tap_right
+        if {$tap_y == [$box yMin] && $tap_left < $x + $width && $tap_right > $x} {
+          set x [expr {[$box xMin] + (($tap_right - [$box xMin] + $site - 1) / $site) * $site}]
+        }
+      }
+      if {$x + $width <= [$box xMax] && ($best eq "" || abs($x - $want) < abs([lindex $best 1] - $want))} {
+        set best [list $row $x]
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 35 "No room in the $side port strip for [$inst getName]."
+    }
+    lassign $best row x
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    set free($row) [expr {$x + $width}]
+    incr placed_buffers
+  }
 }
-utl::info FLW 37 "[llength $core_buffers] port buffers taken off the core side."
+set strip_blockages {}
+foreach side {south north} {
+  set low [tcl::mathfunc::min {*}[lmap row [dict get $strip_rows $side] {[$row getBBox] yMin}]]
+  set high [tcl::mathfunc::max {*}[lmap row [dict get $strip_rows $side] {[$row getBBox] yMax}]]
+  lappend strip_blockages [odb::dbBlockage_create $block [$die xMin] $low [$die xMax] $high]
+}
+utl::info FLW 37 "$placed_buffers core port buffers placed in front of their ports."
 
 # scan_en gets its own tree below. The timing-driven repair of global placement would
 # otherwise put inverters on it, which the tree cannot take apart.
@@ -382,11 +449,6 @@ set_dont_touch [get_cells rst_n_trunk*_buffer]
 set_dont_touch [get_nets -of_objects [get_ports rst_n]]
 utl::info FLW 38 "rst_n: [llength $reset_sinks] loads on a trunk of [llength $stations] buffers."
 
-# Core ports are wired straight from the die edge to the tile pin in front of them
-foreach port [get_ports core*] {
-  set_dont_touch [get_nets -of_objects $port]
-}
-
 # Electrical repair, then timing at the slow corner with ideal clocks. Repair splits wires at
 # 100 um: left to the slew limit alone, it drove wires of some 250 um from one buffer, 200 ps each.
 estimate_parasitics -placement
@@ -395,6 +457,17 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 detailed_placement
+
+# The port strips open again for the hold cells that follow
+foreach blockage $strip_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach side {south north} {
+  foreach entry [dict get $port_buffers $side] {
+    [lindex $entry 1] setPlacementStatus PLACED
+    [lindex $entry 1] setDoNotTouch 0
+  }
+}
 check_placement -verbose
 global_connect
 

@@ -16,45 +16,47 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 ## Status
 
 Not signed off. The RTL is frozen at commit e00bf5d. The tile signs off: `signoff run
-signoff/gsd_tile.toml` ends in SIGNOFF PASS on a clean build (run 038), and its RTL,
-constraints and flow are unchanged since. Both levels go to GDS in CI. The top meets setup at
-SS once routed (+4.2 ps by the flow's timing, +7.1 ps by sign-off, run 052). Its whole sign-off
-run (run 053) was stopped in DRC, and of the rest, hold on the core-side inputs, four pins over
-the slew limit and the core-side port buffers stay open: see Open below and `signoff/pending`,
-where every open item stands with its figure. The figures below come from commit 16ee554 (the
-layout of run 052, which a clean clone rebuilds), the testbench of commit e00bf5d, and the runs
-named in the table.
+signoff/gsd_tile.toml` ends in SIGNOFF PASS (runs 038 and 058), and its RTL, constraints and
+flow are unchanged since. Both levels go to GDS in CI.
+
+The top's first complete sign-off (run 055, on the run 052 layout of commit 734218f) ends in
+SIGNOFF FAIL. It passes 24 checks and fails slack (cfg_rst_n into the register port's
+synchronizer, -288.8 ps in shift; core-side hold, -16.0 ps), clocks (port registers up to
+83.2 ps from the mean arrival, against 45.5 ps), electrical (1,657 unbuffered core ports) and
+levels, and leaves DRC open (via stacks of the grid) and the half-duplicate goal open. The
+layout of this commit (run 056) answers the core-side hold, the port buffers, the via stacks
+and the cfg_rst_n buffers: port strips of three rows in front of the tiles, one-cut via
+stacks, and no hold buffers on cfg_rst_n. By the flow it is at -0.1 ps setup at SS and +4.8 ps
+hold at FF, with no router violation. Its whole sign-off was started at the end of the session
+and not finished, so none of those fixes is signed off yet. Every open item stands in
+`signoff/pending` with its figure. The picture above is of run 049.
 
 Closed:
 
 - the specification, the interface and the review table (R1 to R28, and S1 to S4 of the second review);
 - both protocol models (`make model`), and the workload's locked throughput goal in the testbench;
-- mutants (28 of 30 over all modules at both levels) and coverage at both levels;
-- the tile: SIGNOFF PASS at every check that applies (run 038), with the drop at 0.189% of its 0.5% share;
-- the top: setup at SS after routing, removal at every synchronizer, router violations,
-  equivalence with the RTL, crossings, the power grid and the drop against its bumps, LVS by
-  trace, gate-level simulation and the routing checks (run 053).
+- mutants and coverage at both levels, now with a test-mode phase in the `reset_both` run that
+  catches test_mode inverted at a reset bypass;
+- the tile: SIGNOFF PASS at every check that applies (runs 038 and 058), with the drop at 0.189% of its 0.5% share;
+- the top (run 055): lock, placement, size, structure, design, equivalence, crossings, the
+  power grid, parasitics, corners, coverage, RTL, power, IR drop against the bumps, LVS by
+  trace, gate-level simulation, routing, mutants, constrained, exceptions and sdc.
 
 Open:
 
-- hold at FF on the top's core-side inputs, -16.5 ps at sign-off (run 052): the core-side nets
-  run straight from the die edge to the tiles' pins, where the top has no row for a delay cell,
-  and in this tree the top's registers are clocked about 9 ps ahead of the tiles' at FF;
-- four pins over the slew limit: the first leg of the rst_n trunk and three repeaters of the
-  register port in the west channel (run 052);
-- a buffer at each core-side port of the top, which sign-off asks for at every port;
-- DRC of the top, which was not run to its end (about three hours at six cores);
+- the whole sign-off of the run 056 layout (slack, electrical, DRC and levels there);
+- port skew of the top's port registers (83.2 ps against 45.5 ps at SS, run 055), which needs
+  the top's tree balanced across the port registers;
 - the project goal of 280 GB/s at exactly half duplicates (271.14 GB/s), which the 32-entry
   tracker of the specification does not allow at a mesh round trip of up to 11 cycles;
-- the checks that the stopped run 053 did not reach: clocks, sdc, constrained, exceptions,
-  levels and goals.
+- placed setup of the top with ideal clocks (-158.7 ps, run 056), which the tree's repair closes.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 909 ps, slack >= 0 | tile +26.7 ps; top +7.1 ps (sign-off), after placement -122.0 ps with ideal clocks | run 038; runs 052, 049 |
-| hold at FF | slack >= 0 | tile +5.0 ps; top -16.5 ps on core-side inputs | run 038; run 052 |
+| core clock, setup at SS (0.63 V, 100 C) | 909 ps, slack >= 0 | tile +26.7 ps; top -288.8 ps at sign-off on cfg_rst_n (run 052 layout), -0.1 ps by the flow on the run 056 layout, after placement -158.7 ps with ideal clocks | run 038; runs 055, 056 |
+| hold at FF | slack >= 0 | tile +5.0 ps; top -16.0 ps on core-side inputs (run 052 layout, sign-off), +4.8 ps by the flow on the run 056 layout | run 038; runs 055, 056 |
 | flat timing of both levels, func mode (own script, routed netlists and extracted wires) | slack >= 0 | SS setup met, +76.6 ps worst across the tile boundary; FF hold -9.9 ps on the same core-side inputs | run 052 layout, `make -f scripts/analysis.mk flat-timing FLAT_STAGE=final FLAT_MODES=func` |
 | workload throughput (power virus) | >= 280 GB/s | 281.44 GB/s | testbench, commit e00bf5d |
 | half-duplicate throughput (project goal) | >= 280 GB/s | 271.14 GB/s (open) | testbench, commit e00bf5d |
@@ -63,7 +65,7 @@ Open:
 | insertion delay to the registers | <= 650 ps | 595.2 ps at SS | run 049, the flow's clock report |
 | skew across the tiles' registers | <= 120 ps | 21.3 ps at SS (529.2 to 550.5 ps) | run 049, the flow's clock report |
 | tile utilization | 70% | 68.4% | run 038 |
-| outline | about 1.8:1, channels <= 10 um | 564.948 x 327.240 um, 1.73:1, channels 9.6 to 9.9 um; fixed at RTL freeze | specification, section Floorplan |
+| outline | about 1.8:1, channels <= 10 um | 564.948 x 327.780 um, 1.72:1, channels 9.6 to 9.9 um; port strips added after RTL freeze | specification, section Floorplan |
 | SLVT share | <= 35% of cells | tile 6.1%; top 4.2% synthesized, 20.7% routed | runs 010, 049 |
 | static IR drop, tile (at the virus power) | <= 0.5% | 0.189% (1.32 mV, worst rail) | run 038 |
 | static IR drop, top (at the virus power) | <= 1.9% | VDD 0.62% (4.33 mV), VSS 0.86% (6.00 mV), fed at the 77 bumps | runs 050, 053 |
