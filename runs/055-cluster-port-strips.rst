@@ -51,7 +51,17 @@ stopped: with the band taken from the rows, the mesh regions lost their boxes (p
      - 0, 30
      - 0, 11
 
+Run 057 ran sign-off's slack and electrical checks alone on the run 056 layout (``--only
+slack,electrical``). Slack passes in both modes at every corner, +5.7 ps setup and +3.7 ps hold.
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS: 1 pins over; worst rst_n_trunk1_buffer/A 0.5398 ns (at most 0.32)
+                      slew/func/FF: 2 pins over; ... _06262_/A 0.3225 ns (at most 0.32)
+                      port_buffers: 34 ports meet logic with no buffer or pad between: cfg_rst_n,
+                      mesh2_rsp_flit[242], mesh2_rsp_flit[245], mesh3_rsp_flit[119] and 30 more
+   PASS  slack        setup_slack_ns=0.005737 hold_slack_ns=0.003654
+
 Run 058 is the tile's whole sign-off in the run 056 build folder, so that the top's levels
-check finds it: SIGNOFF PASS. The whole sign-off of the run 056 top (run 057) was started and
-stopped, unfinished, at the end of the session, so none of the run 056 figures above is a
-sign-off figure yet.
+check finds it: SIGNOFF PASS. A whole sign-off of the run 056 top was started and stopped for lack of
+time, so DRC, clocks, levels and the rest are not yet judged on it.

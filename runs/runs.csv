@@ -55,4 +55,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 054,2026-12-24,cluster,route,-11.4,-37.8,-34.3,411,0,,74.2,tiles' clock pins fed from the branches and the top's band roots one buffer lower (top 15.8 ps after the tiles at SS): ECO extraction stopped on 19 layout faults; not finished, rejected for this session (runs/049-cluster-closed-setup.rst)
 055,2026-12-24,cluster,signoff,-288.8,,-16.0,,,,,whole sign-off of the run 052 layout to its end (DRC 54 min at -j 8): FAIL on slack (cfg_rst_n into u_reg_port's synchronizer behind 11 hold buffers; core-side hold), clocks (port skew 83.2 ps against 45.5), electrical (1657 core ports unbuffered), levels and record; DRC open on M5.AUX.3 and V6.S.1-2-3 in the grid's via stacks; 24 checks pass (runs/055-cluster-port-strips.rst)
 056,2026-12-24,cluster,final,-0.1,-0.1,4.8,11,0,12270.2,71.2,port strips of three rows between each core-side tile edge and the die edge with the core ports' buffers placed in front of their ports; one-cut via stacks from the rails to M7; core pins 0.12 um long; placement -158.7 ps, tree +45.8 ps, routed -0.1 ps; hold +4.8 ps (runs/055-cluster-port-strips.rst)
+057,2026-12-24,cluster,signoff,5.7,,3.7,,,,,sign-off's slack and electrical checks alone on the run 056 layout: slack passes in both modes at every corner; electrical fails on the rst_n trunk's first leg (0.540 ns) and 34 ports without a buffer (runs/055-cluster-port-strips.rst)
 058,2026-12-24,tile,signoff,26.7,0.0,5.0,0,0,11147,68.4,whole sign-off of the tile in the run 056 build folder: SIGNOFF PASS, recorded (runs/055-cluster-port-strips.rst)

@@ -24,11 +24,13 @@ SIGNOFF FAIL. It passes 24 checks and fails slack (cfg_rst_n into the register p
 synchronizer, -288.8 ps in shift; core-side hold, -16.0 ps), clocks (port registers up to
 83.2 ps from the mean arrival, against 45.5 ps), electrical (1,657 unbuffered core ports) and
 levels, and leaves DRC open (via stacks of the grid) and the half-duplicate goal open. The
-layout of this commit (run 056) answers the core-side hold, the port buffers, the via stacks
-and the cfg_rst_n buffers: port strips of three rows in front of the tiles, one-cut via
-stacks, and no hold buffers on cfg_rst_n. By the flow it is at -0.1 ps setup at SS and +4.8 ps
-hold at FF, with no router violation. Its whole sign-off was started at the end of the session
-and not finished, so none of those fixes is signed off yet. Every open item stands in
+layout of this commit (run 056) has port strips of three rows in front of the tiles with a
+buffer and hold cells for every core port, one-cut via stacks, and no hold buffers on
+cfg_rst_n. Sign-off's slack check passes on it in both modes at every corner (+5.7 ps setup,
++3.7 ps hold, run 057, which ran slack and electrical only). Electrical still fails there on
+the first leg of the rst_n trunk (0.540 ns against 0.32) and on 34 other ports without a
+buffer. Its whole sign-off was not run for lack of time, so its DRC, clocks and levels are
+not yet judged. Every open item stands in
 `signoff/pending` with its figure. The picture above is of run 049.
 
 Closed:
@@ -44,7 +46,8 @@ Closed:
 
 Open:
 
-- the whole sign-off of the run 056 layout (slack, electrical, DRC and levels there);
+- the whole sign-off of the run 056 layout (DRC, clocks, levels and the rest there);
+- the slew of the rst_n trunk's first leg and 34 ports without a buffer (run 057);
 - port skew of the top's port registers (83.2 ps against 45.5 ps at SS, run 055), which needs
   the top's tree balanced across the port registers;
 - the project goal of 280 GB/s at exactly half duplicates (271.14 GB/s), which the 32-entry
@@ -55,8 +58,8 @@ Open:
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 909 ps, slack >= 0 | tile +26.7 ps; top -288.8 ps at sign-off on cfg_rst_n (run 052 layout), -0.1 ps by the flow on the run 056 layout, after placement -158.7 ps with ideal clocks | run 038; runs 055, 056 |
-| hold at FF | slack >= 0 | tile +5.0 ps; top -16.0 ps on core-side inputs (run 052 layout, sign-off), +4.8 ps by the flow on the run 056 layout | run 038; runs 055, 056 |
+| core clock, setup at SS (0.63 V, 100 C) | 909 ps, slack >= 0 | tile +26.7 ps; top +5.7 ps at sign-off (run 056 layout; -288.8 ps on cfg_rst_n on the run 052 layout), -0.1 ps by the flow, after placement -158.7 ps with ideal clocks | run 038; runs 057, 055, 056 |
+| hold at FF | slack >= 0 | tile +5.0 ps; top +3.7 ps at sign-off (run 056 layout; -16.0 ps on core-side inputs on the run 052 layout) | run 038; runs 057, 055 |
 | flat timing of both levels, func mode (own script, routed netlists and extracted wires) | slack >= 0 | SS setup met, +76.6 ps worst across the tile boundary; FF hold -9.9 ps on the same core-side inputs | run 052 layout, `make -f scripts/analysis.mk flat-timing FLAT_STAGE=final FLAT_MODES=func` |
 | workload throughput (power virus) | >= 280 GB/s | 281.44 GB/s | testbench, commit e00bf5d |
 | half-duplicate throughput (project goal) | >= 280 GB/s | 271.14 GB/s (open) | testbench, commit e00bf5d |
