@@ -265,7 +265,7 @@ cluster_stage = CLUSTER_BUILD=$(C) CLUSTER_SDC=$(CLUSTER_SDC) CLUSTER_THREADS=$(
 $(C)/cts/% $(C)/route/% $(C)/eco/% $(C)/final/%: override private THREADS := $(CLUSTER_BE_THREADS)
 
 $(C)/cts/inputs.sha: FORCE $(C)/place/gsd_cluster.odb
-	$(call stamp,$@,$(C)/place/gsd_cluster.odb $(CLUSTER_BE_SOURCES) flow/cluster/cts.tcl flow/cluster/clock_figures.tcl,)
+	$(call stamp,$@,$(C)/place/gsd_cluster.odb $(CLUSTER_BE_SOURCES) flow/cluster/cts.tcl flow/cluster/clock_figures.tcl flow/cluster/port_skew.tcl,)
 
 $(C)/cts/gsd_cluster.odb: $(C)/cts/inputs.sha $(C)/place/gsd_cluster.odb
 	$(call cluster_stage,flow/cluster/cts.tcl) > $(C)/cts/cts.log
@@ -290,7 +290,7 @@ $(C)/eco/gsd_cluster.odb: $(C)/eco/inputs.sha $(C)/route/gsd_cluster.odb
 	cat $(C)/eco/metrics.json
 
 $(C)/final/inputs.sha: FORCE $(C)/eco/gsd_cluster.odb
-	$(call stamp,$@,$(C)/eco/gsd_cluster.odb $(CLUSTER_BE_SOURCES) $(T)/final/gsd_tile.gds flow/cluster/finish.tcl flow/cluster/clock_figures.tcl,)
+	$(call stamp,$@,$(C)/eco/gsd_cluster.odb $(CLUSTER_BE_SOURCES) $(T)/final/gsd_tile.gds flow/cluster/finish.tcl flow/cluster/clock_figures.tcl flow/cluster/port_skew.tcl,)
 
 $(C)/final/gsd_cluster.odb: $(C)/final/inputs.sha $(C)/eco/gsd_cluster.odb $(T)/final/gsd_tile.gds
 	$(call cluster_stage,flow/cluster/finish.tcl) > $(C)/final/finish.log

@@ -1050,8 +1050,13 @@ below 40 µm, for the clock, register port and test entry (run 012). Each
 core port's buffer is placed in front of its port before global placement,
 and the port strips are blocked until placement ends, because the placer
 drew the buffers up into the band and filled the strips with mesh logic.
-The port strips' rails are fed by the M7 straps in the channels between
-tiles, where they cross them. Each tile's crossbar tap and queue slots sit in the cell strip at
+Only one M8 strap crosses each port strip, so the other net's rails there
+were fed from the channels alone, about 130 µm apart, and sign-off read a
+drop of 3.8% on VDD in the north strip and 2.4% on VSS in the south one (run
+059, against 1.9%). Each rail in a port strip therefore has an M6 strap along
+it, as tall as the via stacks' landing pads, with a via to every M7 strap of
+its net that crosses it: the tiles' dense M7 straps reach over the strips.
+Sign-off's drop then passes (run 061). Each tile's crossbar tap and queue slots sit in the cell strip at
 that tile's column, beside its inner edge. The mesh receive and transmit
 units of ports 0 and 1 are held to the band's first 150 µm and those of
 ports 2 and 3 to its last 150 µm, beside their pins (run 013). The response
@@ -1108,20 +1113,32 @@ beside it switch every cycle under the power virus. Each tile holds 134
 clock gates, 129 of them in the scratchpad, so the tile's own tree has more
 gates to balance than the plan's 32.
 
-.. list-table:: Clock tree of the routed top at SS (run 049)
+The ports' budgets count from the mean clock arrival at the registers on
+port paths, and every such register must lie within 5% of the period
+(45.5 ps) of that mean at every corner. The tree builder balances gated
+against free branches coarsely: the receive data registers of mesh port 3
+were clocked about 95 ps before the mean (runs 055 and 056). After the trees
+are built, each leaf buffer whose port registers all arrive early gets
+buffers in front of it, about 20 ps each, until its latest port register
+nears the median of all port registers; a buffer higher in the tree would
+delay whole branches, so only leaves get them. In run 060 that put 77
+buffers on 35 leaves, and the routed top's port registers lie within 36.0 ps
+of their mean at SS and 22.2 ps at FF by the flow's timing.
+
+.. list-table:: Clock tree of the routed top at SS (run 060)
    :header-rows: 1
    :widths: 60 40
 
    * - item
      - figure
    * - tile clock pins
-     - 348.0 to 369.2 ps (21.2 ps apart)
+     - 342.5 to 355.5 ps (13.0 ps apart)
    * - tile registers (pin plus 181.2 ps inside the tile)
-     - 529.2 to 550.5 ps
+     - 523.7 to 536.8 ps
    * - top registers, 16,830
-     - 498.1 to 595.2 ps, mean 532.9 ps
+     - 491.3 to 573.1 ps, mean 535.7 ps
    * - insertion, largest
-     - 595.2 ps
+     - 573.1 ps
 
 .. list-table:: Clock targets
    :header-rows: 1
@@ -1157,6 +1174,14 @@ ANDed with the asynchronously asserted reset of its domain, so it falls with
 the reset and not at a later edge. The top's mesh handshake outputs use a
 separate copy of the core reset synchronizer with few loads, which the flow
 keeps.
+
+The raw ``rst_n`` reaches the reset synchronizers along the band on a trunk
+of strong buffers: one at the pin, one every 55 µm up the west channel to
+the band, and one every 110 µm along the band, each synchronizer taking it
+from the nearest band station. Stations inside a mesh unit's region belong to
+that region. With one buffer driving the whole leg from the pin to the band,
+that leg's slew was 0.54 ns at SS against 0.32 (sign-off run 057); with the
+channel stations the electrical check passes (run 061).
 
 The top's own units take the core reset from the top's synchronizer through
 one more register each, placed beside the unit.

@@ -57,3 +57,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 056,2026-12-24,cluster,final,-0.1,-0.1,4.8,11,0,12270.2,71.2,port strips of three rows between each core-side tile edge and the die edge with the core ports' buffers placed in front of their ports; one-cut via stacks from the rails to M7; core pins 0.12 um long; placement -158.7 ps, tree +45.8 ps, routed -0.1 ps; hold +4.8 ps (runs/055-cluster-port-strips.rst)
 057,2026-12-24,cluster,signoff,5.7,,3.7,,,,,sign-off's slack and electrical checks alone on the run 056 layout: slack passes in both modes at every corner; electrical fails on the rst_n trunk's first leg (0.540 ns) and 34 ports without a buffer (runs/055-cluster-port-strips.rst)
 058,2026-12-24,tile,signoff,26.7,0.0,5.0,0,0,11147,68.4,whole sign-off of the tile in the run 056 build folder: SIGNOFF PASS, recorded (runs/055-cluster-port-strips.rst)
+059,2026-12-24,cluster,signoff,5.7,,3.7,,,,,whole sign-off of the run 056 layout stopped in DRC: IR drop fails in the port strips (VDD 3.80% and VSS 2.39% against 1.9%) where only one M8 strap crosses each strip; electrical as in run 057 (runs/059-cluster-port-skew.rst)
+060,2026-12-24,cluster,final,13.1,0.0,5.9,3,0,12019.3,69.7,M6 straps along the port strips' rails with vias to the tiles' M7 straps; port buffers given back at the ECO and to the scan ports at placement; rst_n trunk stations up the west channel; port registers' clock leaves delayed toward the median (77 buffers); placement -147.1 ps (runs/059-cluster-port-skew.rst)
+061,2026-12-24,cluster,signoff,30.4,,2.9,,0,,,whole sign-off of the run 060 layout: every check passes but goals (half duplicates) and four pending rows that nothing fails under any more; port skew 31.4 ps; IR 1.29%; DRC clean over 377 windows (runs/059-cluster-port-skew.rst)
+062,2026-12-24,cluster,final,-5.6,-18.4,5.1,40,0,,,placement repair with area priced lower and reachable ends closed: placement -94.8 ps but the tree +17.7 ps and routed -5.6 ps; rejected (runs/059-cluster-port-skew.rst)
+063,2026-12-24,cluster,eco,-32.1,,5.6,10,13,,,mesh regions dropped before the placement's repair and port registers held to the band ends: placement +43.7 ps; the ECO's router left 13 violations in the allocator after two rounds; rejected (runs/059-cluster-port-skew.rst)
+064,2026-12-24,cluster,final,-24.5,-780.6,5.5,668,0,12227.9,70.9,mesh regions dropped before the placement's repair: placement +56.1 ps; routed -24.5 ps with an overflow of 668; rejected (runs/059-cluster-port-skew.rst)

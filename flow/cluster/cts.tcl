@@ -209,6 +209,16 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_figures.tcl]
 write_clock_figures $build/cts/clock_tree.rpt
 
+# Port registers toward the median of their clock arrival, two rounds
+source [file join [file dirname [info script]] port_skew.tcl]
+foreach round {1 2} {
+  if {[balance_port_registers $round] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+report_port_register_spread $build/cts/port_skew.rpt
+
 # Setup at SS with 10 ps kept for routing, then hold at FF with 5 ps kept for flat timing
 repair_design
 repair_timing -setup -setup_margin 10 -skip_pin_swap
@@ -220,6 +230,7 @@ global_connect
 # Reports
 estimate_parasitics -placement
 write_clock_figures $build/cts/clock_tree.rpt
+report_port_register_spread $build/cts/port_skew.rpt
 utl::redirectFileBegin $build/cts/timing.rpt
 report_tns -max
 report_wns -max

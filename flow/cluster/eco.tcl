@@ -89,6 +89,9 @@ foreach step {1 2} {
     -buffer_name cfg_rst_n_delay$step -net_name cfg_rst_n_delay$step
 }
 
+# Ports whose buffer repair took out get one again
+puts "ports buffered again: [buffer_open_ports BUFx4_ASAP7_75t_SL]"
+
 detailed_placement
 tee -variable route_log {global_route -end_incremental -verbose}
 set overflow [route_overflow $route_log]
@@ -98,6 +101,26 @@ check_placement -verbose
 detailed_route -output_drc $build/eco/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 set violations [router_violations $build/eco/drc_check.rpt]
 puts "router violations: $violations"
+
+# Where the router leaves violations in a crowded spot (34 shorts and spacings in the response
+# allocator in run 063), the wires of the nets involved go and are routed again, twice at most
+for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
+  set stream [open $build/eco/drc_check.rpt]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
+  close $stream
+  set cleared 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "router round $round: wires of $cleared nets cleared"
+  detailed_route -output_drc $build/eco/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  set violations [router_violations $build/eco/drc_check.rpt]
+  puts "router violations: $violations"
+}
 write_figure $build/eco/drc.txt $violations
 
 save_stage eco

@@ -62,6 +62,8 @@ read_constraints
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_figures.tcl]
 write_clock_figures $build/final/clock_tree.rpt
+source [file join [file dirname [info script]] port_skew.tcl]
+report_port_register_spread $build/final/port_skew.rpt
 
 utl::redirectFileBegin $build/final/timing_SS.rpt
 report_tns -max

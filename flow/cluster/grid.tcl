@@ -74,6 +74,64 @@ add_pdn_connect -grid tile -layers {M7 M8}
 
 pdngen
 
+# Port strips: the rows between each core-side tile edge and the die edge. Only one M8 strap
+# crosses each strip, so the other net's M7 stubs there reach no M8, and its rails were fed
+# from the channels alone, 130 um apart: sign-off read 3.8% drop on VDD in the north strip and
+# 2.4% on VSS in the south one (run 059). Each rail in a strip gets an M6 strap along it, on the
+# landing pads of its own via stacks, with a via to every M7 strap of its net that crosses it:
+# the tiles' straps, which run over the strips, and the band's at the channels.
+set strip_edge [expr {round(1.35 * $dbu)}]
+set die_top [$die yMax]
+set m6 [[ord::get_db_tech] findLayer M6]
+set strap_via [$block findVia via6_7_544_54_1_1_66_66]
+if {$strap_via eq "NULL"} {
+  utl::error FLW 23 "The grid has no M6 to M7 via of one cut."
+}
+# The straps are as tall as the stacks' square M6 landing pads, the longer side of the via's
+# M6 enclosure, so that pad and strap merge into one rectangle (M6 takes rectangles only)
+set pad_height 0
+foreach box [$strap_via getBoxes] {
+  if {[$box getTechLayer] eq $m6} {
+    set pad_height [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]
+  }
+}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set rails {}
+  set uprights {}
+  set placed {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        if {[$wire getBlockVia] eq $strap_via} {
+          dict set placed [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [expr {([$wire yMin] + [$wire yMax]) / 2}]] 1
+        }
+        continue
+      }
+      set layer [[$wire getTechLayer] getName]
+      if {$layer eq "M2" && ([$wire yMax] <= $strip_edge || [$wire yMin] >= $die_top - $strip_edge)} {
+        lappend rails [list [$wire xMin] [$wire xMax] [expr {([$wire yMin] + [$wire yMax]) / 2}]]
+      } elseif {$layer eq "M7" && [$wire yMax] - [$wire yMin] > 10 * $dbu} {
+        lappend uprights [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax]]
+      }
+    }
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set vias 0
+  foreach rail $rails {
+    lassign $rail low high y
+    odb::dbSBox_create $swire $m6 $low [expr {$y - $pad_height / 2}] $high [expr {$y - $pad_height / 2 + $pad_height}] STRIPE
+    foreach upright $uprights {
+      lassign $upright x bottom top
+      if {$x - 272 > $low && $x + 272 < $high && $y >= $bottom && $y <= $top && ![dict exists $placed [list $x $y]]} {
+        odb::dbSBox_create $swire $strap_via $x $y STRIPE
+        incr vias
+      }
+    }
+  }
+  utl::info FLW 24 "$net_name: [llength $rails] rails in the port strips with M6 straps, $vias vias to M7."
+}
+
 # Each bump feeds every M9 strap of its net under its pad, at the bump's height
 proc m9_straps {net} {
   set straps {}

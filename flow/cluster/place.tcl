@@ -144,6 +144,9 @@ set clock_chains {clk {32 33 34} cfg_clk {35}}
 set first_stages {*sync.meta*}
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# The top's own scan ports were unread or tied until stitching, so buffer_ports left them out
+utl::info FLW 39 "[buffer_open_ports BUFx4_ASAP7_75t_SL] scan ports buffered at their pins."
+
 # Scan enable tree: the scan flops and tile pins are cut into groups along the band and into
 # leaves within each group, each with a buffer at its centre; repair then buffers the trunk from
 # the southwest pin to the group buffers. Left to repair alone, the net became long chains.
@@ -411,21 +414,42 @@ set reset_sinks [unbuffer [[$reset_port getNet] getName]]
 set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set band_middle [expr {($band_low + $band_high) / 2}]
 lassign [$reset_port getFirstPinLocation] found pin_x pin_y
-set stations [list [list $pin_x $pin_y]]
+# The first leg climbs the west channel from the pin to the band with a station every 55 um:
+# one buffer at the pin drove the whole leg, 0.54 ns of slew at SS at sign-off (run 057).
+set stations [list [list $pin_x $pin_y leg]]
+for {set y [expr {$pin_y + round(55.0 * $dbu)}]} {$y < $band_low} {set y [expr {$y + round(55.0 * $dbu)}]} {
+  lappend stations [list $pin_x $y leg]
+}
 for {set x 60.0} {$x < [$die xMax] / $dbu} {set x [expr {$x + 110.0}]} {
-  lappend stations [list [expr {round($x * $dbu)}] $band_middle]
+  lappend stations [list [expr {round($x * $dbu)}] $band_middle band]
 }
 set feed [$reset_port getNet]
 set taps {}
 set index 0
 foreach station $stations {
+  lassign $station station_x station_y kind
   set tap [odb::dbNet_create $block rst_n_trunk$index]
   set buffer [odb::dbInst_create $block $trunk_master rst_n_trunk${index}_buffer]
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $tap
-  lassign [strip_point {*}$station] x y
+  lassign [strip_point $station_x $station_y] x y
   move_cells [list $buffer] $x $y
-  lappend taps [list $x $tap]
+  # A station inside a mesh unit's region joins its group, or legalization moves it out
+  # (100 um east at the west end in run 056)
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $buffer
+      }
+    }
+  }
+  if {$kind eq "band"} {
+    lappend taps [list $x $tap]
+  }
   set feed $tap
   incr index
 }
@@ -433,7 +457,7 @@ foreach iterm $reset_sinks {
   set box [[$iterm getInst] getBBox]
   set centre [expr {([$box xMin] + [$box xMax]) / 2}]
   set best ""
-  foreach tap [lrange $taps 1 end] {
+  foreach tap $taps {
     set distance [expr {abs([lindex $tap 0] - $centre)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
       set best [list $distance [lindex $tap 1]]

@@ -59,6 +59,8 @@ proc save_stage {stage} {
   write_db $build/$stage/gsd_cluster.odb
   write_def $build/$stage/gsd_cluster.def
   write_verilog $build/$stage/gsd_cluster.v
+  set open_ports [unbuffered_ports]
+  utl::report "ports without a buffer: [llength $open_ports] [lrange $open_ports 0 9]"
 }
 
 proc load_stage {stage} {
@@ -69,6 +71,7 @@ proc load_stage {stage} {
   set_wire_parasitics
 }
 
+
 # Constraints, counting what matches nothing
 proc read_constraints {} {
   global sdc_file unmatched_constraints
@@ -78,3 +81,58 @@ proc read_constraints {} {
 }
 
 source [file join [file dirname [info script]] metrics.tcl]
+
+# Ports whose net meets anything but buffers and blocks, for the logs
+proc unbuffered_ports {} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![string match BUF* [$master getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# A buffer at each port that has none, placed at its pin for the legalizer to take in: the
+# top's scan ports, which were unread until stitching, and ports whose buffer timing repair
+# took out (34 in run 056, which sign-off's electrical check counts as ports without a buffer).
+# An input's buffer drives all that the port drove; an output moves to a net of its own
+# behind a buffer on its old net. Returns the count.
+proc buffer_open_ports {master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach name [unbuffered_ports] {
+    if {$name in {clk cfg_clk}} {
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set tag [regsub -all {[^A-Za-z0-9]} $name {}]
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell $master -net [get_nets -of_objects [get_ports $name]] \
+        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+        -buffer_name ${tag}_port -net_name ${tag}_port
+    } else {
+      set net [$bterm getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${tag}_port_buffer]
+      set port_net [odb::dbNet_create $block ${tag}_port]
+      $bterm disconnect
+      $bterm connect $port_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+      $buffer setLocation $pin_x $pin_y
+      $buffer setPlacementStatus PLACED
+    }
+    incr count
+  }
+  return $count
+}
