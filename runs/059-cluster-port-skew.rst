@@ -1,4 +1,4 @@
-Runs 059 to 062: port registers balanced, port buffers kept, the port strips' supply
+Runs 059 to 065: port registers balanced, port buffers kept, the port strips' supply
 ===================================================================================
 
 Run 059 is a whole sign-off of the run 056 layout (commit 21473ed, ``-j 9``). It was stopped
@@ -110,3 +110,17 @@ overflow of 668 after its last global route, against +13.1 ps and 3 for run 060.
 repair recovered less in both (-70.2 and -108.9 ps after it, against -11.3 ps in run 060). The
 flow keeps the run 060 order, and the placement's slack stays open in the pending list. The
 ECO's rounds of clearing and routing again stay in the flow; in run 060 they do not run.
+
+Run 065 repeats the whole sign-off of the run 060 layout with the pending list of commit
+29c0a09 (``-j 6``, 81 minutes, recorded): SIGNOFF OPEN.
+
+.. code-block:: text
+
+   PASS  slack        45 of 45: setup 0.030357 ns (func SS), hold 0.002863 ns (func FF)
+   PASS  clocks       16 of 16: port_skew/func/SS/clk 0.031402 ns (at most 0.04545), 0 of 1625 over
+   PASS  electrical   13 of 13
+   PASS  ir           drop/VSS 1.2881 % (at most 1.9)
+   PASS  drc          3 of 3 (258 rules, 377 windows)
+   PASS  levels       gsd_tile: run 058 says PASS
+   OPEN  goals        bench_half_duplicate_gbps: 271.14 (at least 280)
+   SIGNOFF OPEN gsd_cluster (not signed off): 29 passed; open: goals

@@ -63,3 +63,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 062,2026-12-24,cluster,final,-5.6,-18.4,5.1,40,0,,,placement repair with area priced lower and reachable ends closed: placement -94.8 ps but the tree +17.7 ps and routed -5.6 ps; rejected (runs/059-cluster-port-skew.rst)
 063,2026-12-24,cluster,eco,-32.1,,5.6,10,13,,,mesh regions dropped before the placement's repair and port registers held to the band ends: placement +43.7 ps; the ECO's router left 13 violations in the allocator after two rounds; rejected (runs/059-cluster-port-skew.rst)
 064,2026-12-24,cluster,final,-24.5,-780.6,5.5,668,0,12227.9,70.9,mesh regions dropped before the placement's repair: placement +56.1 ps; routed -24.5 ps with an overflow of 668; rejected (runs/059-cluster-port-skew.rst)
+065,2026-12-24,cluster,signoff,30.4,,2.9,,0,,,whole sign-off of the run 060 layout with the corrected pending list: SIGNOFF OPEN, 29 checks pass, only the half-duplicate goal open (runs/059-cluster-port-skew.rst)

@@ -15,19 +15,17 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-Not signed off: one project goal is open. The RTL is frozen at commit e00bf5d. The tile signs
+Not signed off: one project goal is open (SIGNOFF OPEN). The RTL is frozen at commit e00bf5d. The tile signs
 off: `signoff run signoff/gsd_tile.toml` ends in SIGNOFF PASS (runs 038 and 058), and its RTL,
 constraints and flow are unchanged since. Both levels go to GDS in CI.
 
-The top's whole sign-off of the layout of this commit (run 061, flow run 060, both modes, all
-corners, DRC over 377 windows) passes every check in substance: slack (+30.4 ps setup at SS,
-+2.9 ps hold at FF), clocks (port registers within 31.4 ps of their mean against 45.5 ps),
-electrical (no slew miss, every port buffered), IR drop (1.29% against 1.9%), DRC, LVS by
-trace, levels and the rest. It ended in SIGNOFF FAIL only because the pending list still named
-the DRC, clocks, electrical and levels items that it closed, which sign-off refuses; those rows
-are gone in this commit. The one item left open is the project's own half-duplicate goal
-(271.14 GB/s against 280), so a sign-off of this commit is expected to end in SIGNOFF OPEN; that
-run has not been made yet. Every open item stands in `signoff/pending` with its figure.
+The top's whole sign-off of the layout of this commit (run 065, flow run 060 of commit 29c0a09,
+both modes, all corners, DRC over 377 windows) ends in SIGNOFF OPEN: 29 checks pass and only
+the project's own half-duplicate goal is open (271.14 GB/s against 280). It passes slack
+(+30.4 ps setup at SS, +2.9 ps hold at FF), clocks (port registers within 31.4 ps of their mean
+against 45.5 ps), electrical (no slew miss, every port buffered), IR drop (1.29% against 1.9%),
+DRC, LVS by trace, levels and the rest. Run 061, on the same layout, judged the same figures
+against the older pending list. Every open item stands in `signoff/pending` with its figure.
 
 Closed:
 
@@ -36,7 +34,7 @@ Closed:
 - mutants and coverage at both levels, with a test-mode phase in the `reset_both` run that
   catches test_mode inverted at a reset bypass;
 - the tile: SIGNOFF PASS at every check that applies (runs 038 and 058), with the drop at 0.189% of its 0.5% share;
-- the top (run 061): every check of sign-off but the half-duplicate goal, among them slack,
+- the top (runs 061 and 065): every check of sign-off but the half-duplicate goal, among them slack,
   port skew, slew, port buffers, IR drop and DRC, which the run 052 and 056 layouts missed;
 - flat timing of both levels across the hierarchy (own script, routed netlists and extracted
   wires of the run 060 layout): setup at SS and hold at FF met in both modes.
@@ -49,20 +47,19 @@ Open:
   closes. The cause is known: the mesh units' regions stay during the placement's repair, and
   the legalizer keeps repair buffers out of them, 125 um away. Dropping the regions before
   repair gave +43.7 and +56.1 ps after placement (runs 063, 064), but the routed top then
-  missed setup by 24.5 ps or kept router violations, so the flow keeps the run 060 order;
-- a sign-off run of this commit with the corrected pending list.
+  missed setup by 24.5 ps or kept router violations, so the flow keeps the run 060 order.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 909 ps, slack >= 0 | tile +26.7 ps; top +30.4 ps at sign-off, +13.1 ps by the flow, after placement -147.1 ps with ideal clocks | run 038; runs 061, 060 |
-| hold at FF | slack >= 0 | tile +5.0 ps; top +2.9 ps at sign-off (mesh1_rsp_flit[34] into its receive register), +5.9 ps by the flow | run 038; runs 061, 060 |
+| core clock, setup at SS (0.63 V, 100 C) | 909 ps, slack >= 0 | tile +26.7 ps; top +30.4 ps at sign-off, +13.1 ps by the flow, after placement -147.1 ps with ideal clocks | run 038; runs 065, 060 |
+| hold at FF | slack >= 0 | tile +5.0 ps; top +2.9 ps at sign-off (mesh1_rsp_flit[34] into its receive register), +5.9 ps by the flow | run 038; runs 065, 060 |
 | flat timing of both levels (own script, routed netlists and extracted wires) | slack >= 0 | met in both modes: func SS setup +77.8 ps and FF hold +13.2 ps worst across the tile boundary, shift FF hold +9.9 ps | run 060 layout, `make -f scripts/analysis.mk flat-timing FLAT_STAGE=final` |
 | workload throughput (power virus) | >= 280 GB/s | 281.44 GB/s | testbench, commit e00bf5d |
 | half-duplicate throughput (project goal) | >= 280 GB/s | 271.14 GB/s (open) | testbench, commit e00bf5d |
 | random-port stress | 244 to 252 GB/s expected | 247.02 GB/s | testbench, commit e00bf5d |
-| port registers against their mean clock arrival | within 5% of the period (45.5 ps) at every corner | 31.4 ps at SS, 20.0 ps at TT, 27.6 ps at FF | run 061 |
+| port registers against their mean clock arrival | within 5% of the period (45.5 ps) at every corner | 31.4 ps at SS, 20.0 ps at TT, 27.6 ps at FF | run 065 |
 | mesh input to scratchpad write | <= 12 cycles | 12 cycles | specification, section Pipeline |
 | insertion delay to the registers | <= 650 ps | 573.1 ps at SS | run 060, the flow's clock report |
 | skew across the tiles' registers | <= 120 ps | 13.1 ps at SS (523.7 to 536.8 ps) | run 060, the flow's clock report |
@@ -70,7 +67,7 @@ Open:
 | outline | about 1.8:1, channels <= 10 um | 564.948 x 327.780 um, 1.72:1, channels 9.6 to 9.9 um; port strips added after RTL freeze | specification, section Floorplan |
 | SLVT share | <= 35% of cells | tile 6.1%; top 4.2% synthesized, 23.5% routed | runs 010, 060 |
 | static IR drop, tile (at the virus power) | <= 0.5% | 0.189% (1.32 mV, worst rail) | run 038 |
-| static IR drop, top (at the virus power) | <= 1.9% | VDD 1.12% (7.81 mV), VSS 1.29% (9.02 mV), fed at the 77 bumps | run 061 |
+| static IR drop, top (at the virus power) | <= 1.9% | VDD 1.12% (7.81 mV), VSS 1.29% (9.02 mV), fed at the 77 bumps | run 065 |
 | cells | tile <= 74,000, top <= 50,000 | tile 58,443 synthesized, 65,801 routed; top 40,564 synthesized | run 001; run 038; run 049 |
 
 ## Layout
