@@ -64,3 +64,21 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 063,2026-12-24,cluster,eco,-32.1,,5.6,10,13,,,mesh regions dropped before the placement's repair and port registers held to the band ends: placement +43.7 ps; the ECO's router left 13 violations in the allocator after two rounds; rejected (runs/059-cluster-port-skew.rst)
 064,2026-12-24,cluster,final,-24.5,-780.6,5.5,668,0,12227.9,70.9,mesh regions dropped before the placement's repair: placement +56.1 ps; routed -24.5 ps with an overflow of 668; rejected (runs/059-cluster-port-skew.rst)
 065,2026-12-24,cluster,signoff,30.4,,2.9,,0,,,whole sign-off of the run 060 layout with the corrected pending list: SIGNOFF OPEN, 29 checks pass, only the half-duplicate goal open (runs/059-cluster-port-skew.rst)
+066,2026-12-24,cluster,final,-140.1,-586.4,5.4,6,0,12141.5,70.4,mesh port buffers and repair cells joined to the mesh regions: placement -141.1 ps (the repair moves and legalizes cells itself); the ECO put a slew buffer at a tile's corner (-140.1 ps); with the ECO's buffers at their pins -9.2 ps (066b); rejected (runs/066-cluster-placement-repair.rst)
+067,2026-12-24,cluster,final,-17.4,-48.2,7.3,13,0,12275.6,71.2,mesh regions dropped before the placement's repair with the ECO fix: placement +42.5 ps; routed -17.4 ps from the allocator into the west receive units (runs/066-cluster-placement-repair.rst)
+068,2026-12-24,cluster,final,12.4,0.0,6.0,4,0,12019.3,69.7,run 060 flow with the ECO's slew buffers at their pins: placement -147.1 ps (runs/066-cluster-placement-repair.rst)
+069,2026-12-24,cluster,final,0.1,0.0,4.9,5,0,12287.4,71.3,run 067 with the allocator held to the band's middle in global placement: placement +42.7 ps; routed +0.1 ps (runs/066-cluster-placement-repair.rst)
+070,2026-12-24,cluster,final,2.4,0.0,5.7,1,0,12153.4,70.5,run 069 with the global route's repair at area_per_period 10 and a second round: overflow 578 after global route; rejected (runs/066-cluster-placement-repair.rst)
+071,2026-12-24,cluster,final,10.9,0.0,5.0,6,0,12288.8,71.3,run 069 with the ECO's setup repair to +10 ps: placement +42.7 ps (hold -0.0 ps ideal); tree +32.5 ps; routed +10.9 ps setup and +5.0 ps hold (runs/066-cluster-placement-repair.rst)
+072,2026-12-24,cluster,signoff,22.6,,1.2,,,,,whole sign-off of the run 071 layout stopped before DRC: slack passes (hold +1.2 ps at the mesh response ports); electrical fails on 3 slew pins of one scan flop's net behind an ECO slew buffer (runs/066-cluster-placement-repair.rst)
+073,2026-12-24,cluster,final,11.2,0.0,4.7,4,0,12288.8,71.3,run 071 with the ECO's slew buffers beside their drivers (runs/066-cluster-placement-repair.rst)
+074,2026-12-24,cluster,final,10.6,0.0,8.0,4,0,12376.5,71.8,run 073 with the ECO's hold repair below 8 ps: placement +42.7 ps; routed +10.6 ps setup and +8.0 ps hold (runs/066-cluster-placement-repair.rst)
+075,2026-12-24,cluster,signoff,,,-2.3,,,,,whole sign-off of the run 074 layout stopped before DRC: electrical passes; hold fails by 2.3 ps at mesh0_rsp_flit[19] into its receive register, +17.3 ps by the flow (sign-off's extraction puts the clock there 31 ps later) (runs/066-cluster-placement-repair.rst)
+076,2026-12-24,cluster,final,10.6,0.0,8.0,4,0,12376.5,71.8,run 074 with the cuts' resistance set before the flow's extraction: every figure equal; not kept (runs/066-cluster-placement-repair.rst)
+077,2026-12-24,cluster,final,10.3,0.0,9.9,517,0,12656.3,73.4,run 074 with 25 ps more hold margin behind the mesh inputs: 6947 hold buffers; overflow 517 after the ECO's global route and no router violation (runs/066-cluster-placement-repair.rst)
+078,2026-12-24,cluster,signoff,,,,,,,,whole sign-off of the run 077 layout stopped in DRC: slack passes; electrical fails on 6 slew pins behind hold buffers legalized up to 29 um from their pins (runs/066-cluster-placement-repair.rst)
+079,2026-12-25,cluster,final,-48.2,-48.2,10.4,119,0,12506.2,72.5,run 077 with 18 ps behind the mesh inputs and a second slew round on the routed wires: one endpoint misses setup by 48.2 ps; rejected (runs/066-cluster-placement-repair.rst)
+080,2026-12-25,cluster,final,-146.5,-4374.6,3.8,510,0,12433.8,72.1,run 077 with the kit's hold cells freed for the ECO's hold repair: 4410 cells; setup -146.5 ps; rejected (runs/066-cluster-placement-repair.rst)
+081,2026-12-25,cluster,final,4.0,0.0,3.4,456,0,12667.0,73.4,run 077 with a second slew round on the routed wires: routed +4.0 ps setup and +3.4 ps hold (runs/066-cluster-placement-repair.rst)
+082,2026-12-25,cluster,signoff,9.8,,4.1,,,,,whole sign-off of the run 081 layout stopped after slack: slack passes; electrical fails on 5 slew pins at up to 0.337 ns that the flow had under 280 ps (runs/066-cluster-placement-repair.rst)
+083,2026-12-25,cluster,final,-16.5,-45.3,-11.0,394,0,12751.0,73.9,run 081 with the ECO's slew limit at 250 ps: 327 and 142 cells in the two rounds; setup -16.5 ps and hold -11.0 ps; rejected (runs/066-cluster-placement-repair.rst)

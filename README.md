@@ -45,9 +45,15 @@ Open:
   tracker of the specification does not allow at a mesh round trip of up to 11 cycles;
 - placed setup of the top with ideal clocks (-147.1 ps, run 060), which the tree's repair
   closes. The cause is known: the mesh units' regions stay during the placement's repair, and
-  the legalizer keeps repair buffers out of them, 125 um away. Dropping the regions before
-  repair gave +43.7 and +56.1 ps after placement (runs 063, 064), but the routed top then
-  missed setup by 24.5 ps or kept router violations, so the flow keeps the run 060 order.
+  the repair legalizes its buffers outside them, up to 137 um away. Dropping the regions before
+  the repair, with the response allocator held to the band's middle in global placement, gives
+  +42.7 ps (runs 067 to 083, runs/066-cluster-placement-repair.rst). The routed top of that
+  placement met setup and hold at sign-off after ECO changes (run 082: +9.8 and +4.1 ps) but
+  missed slew on five pins by up to 17 ps, where hold buffers crowd the band's ends, so the flow
+  of this commit keeps the run 060 order. Those runs also found a fault of the ECO (slew buffers
+  placed at a tile's corner, 85 ps lost in run 066), whose fix is not in this commit's flow; on
+  the run 060 placement the fix moved a few buffers and changed the routed setup from +13.1 to
+  +12.4 ps (run 068).
 
 ## Targets and results
 
