@@ -14,6 +14,11 @@ synthesize = $(SYNTH) tools/synth.tcl top=$(1) out=$(2) sdc=$(3) files=$(4) keep
 # $(call layout,SCRIPT): one layout stage, pinned to THREADS
 layout = $(PNR) -threads $(THREADS) -no_splash -exit $(1)
 
+# $(call open_layout,SCRIPT): a stage in the open OpenROAD build, pinned to THREADS; it reads
+# DEF, since it can't read the layout tool's database
+OPEN_VERSION := $(shell $(VIEWER) -version 2>&1 | head -n 1)
+open_layout = $(VIEWER) -threads $(THREADS) -no_splash -exit $(1)
+
 # $(call picture,SCRIPT): OpenROAD's GUI without a display
 picture = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads $(THREADS) -no_splash -gui -exit $(1)
 
