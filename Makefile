@@ -251,18 +251,20 @@ $(C)/route_trial/metrics.json: $(C)/route_trial/inputs.sha $(C)/place/gsd_cluste
 	cat $(C)/route_trial/ir.rpt
 
 # Back end of the top: clock tree, route, ECO round and final layout, eight threads a stage
-.PHONY: cts-cluster route-cluster eco-cluster final-cluster
+.PHONY: cts-cluster route-cluster eco1-cluster eco-cluster final-cluster
+eco1-cluster: $(C)/eco1/gsd_cluster.odb
 cts-cluster: $(C)/cts/gsd_cluster.odb
 route-cluster: $(C)/route/gsd_cluster.odb
 eco-cluster: $(C)/eco/gsd_cluster.odb
-final-cluster: $(C)/final/gsd_cluster.odb
+final-cluster: $(C)/final/metrics.json
 image-cluster: doc/img/gsd_cluster.png
 
 CLUSTER_BE_THREADS := 8
 CLUSTER_BE_SOURCES := $(CLUSTER_SDC) $(T)/views/gsd_tile.lef $(T)/views/gsd_tile_SS.lib $(T)/views/gsd_tile_FF.lib \
 	flow/cluster/setup.tcl flow/cluster/metrics.tcl flow/common/route_figures.tcl
 cluster_stage = CLUSTER_BUILD=$(C) CLUSTER_SDC=$(CLUSTER_SDC) CLUSTER_THREADS=$(CLUSTER_BE_THREADS) $(call layout,$(1))
-$(C)/cts/% $(C)/route/% $(C)/eco/% $(C)/final/%: override private THREADS := $(CLUSTER_BE_THREADS)
+cluster_stage_open = CLUSTER_BUILD=$(C) CLUSTER_SDC=$(CLUSTER_SDC) CLUSTER_THREADS=$(CLUSTER_BE_THREADS) $(call open_layout,$(1))
+$(C)/cts/% $(C)/route/% $(C)/eco1/% $(C)/eco/% $(C)/final/%: override private THREADS := $(CLUSTER_BE_THREADS)
 
 $(C)/cts/inputs.sha: FORCE $(C)/place/gsd_cluster.odb
 	$(call stamp,$@,$(C)/place/gsd_cluster.odb $(CLUSTER_BE_SOURCES) flow/cluster/cts.tcl flow/cluster/clock_figures.tcl flow/cluster/port_skew.tcl,)
@@ -281,23 +283,64 @@ $(C)/route/gsd_cluster.odb: $(C)/route/inputs.sha $(C)/cts/gsd_cluster.odb
 	grep -h '^overflow\|^router violations' $(C)/route/global_route.log $(C)/route/detail_route.log
 	cat $(C)/route/metrics.json
 
-$(C)/eco/inputs.sha: FORCE $(C)/route/gsd_cluster.odb
-	$(call stamp,$@,$(C)/route/gsd_cluster.odb $(CLUSTER_BE_SOURCES) flow/cluster/eco.tcl,)
+# The ECO reads parasitics that OpenROAD's extraction takes from the routed DEF, as sign-off
+# takes them (flow/cluster/extract.tcl): first of the routed top, then of the first round's
+# layout. The layout stages' own extraction read the long band nets faster than sign-off's
+# (runs 075 and 082; tools/README.rst).
+EXTRACT_SOURCES := flow/cluster/extract.tcl flow/cluster/setup.tcl flow/cluster/metrics.tcl $(T)/views/gsd_tile.lef
 
-$(C)/eco/gsd_cluster.odb: $(C)/eco/inputs.sha $(C)/route/gsd_cluster.odb
+$(C)/eco1/extract.sha: FORCE $(C)/route/gsd_cluster.odb
+	$(call stamp,$@,$(C)/route/gsd_cluster.def $(EXTRACT_SOURCES),$(OPEN_VERSION))
+
+$(C)/eco1/route.spef: $(C)/eco1/extract.sha
+	EXTRACT_DEF=$(C)/route/gsd_cluster.def EXTRACT_SPEF=$@ $(call cluster_stage_open,flow/cluster/extract.tcl) > $(C)/eco1/extract.log
+
+$(C)/eco1/inputs.sha: FORCE $(C)/route/gsd_cluster.odb $(C)/eco1/route.spef
+	$(call stamp,$@,$(C)/route/gsd_cluster.odb $(C)/eco1/route.spef $(CLUSTER_BE_SOURCES) flow/cluster/eco1.tcl flow/cluster/eco_procs.tcl,)
+
+$(C)/eco1/gsd_cluster.odb: $(C)/eco1/inputs.sha $(C)/route/gsd_cluster.odb
+	$(call cluster_stage,flow/cluster/eco1.tcl) > $(C)/eco1/eco1.log
+	grep -h '^worst slack\|^router violations\|^slew round' $(C)/eco1/eco1.log
+
+$(C)/eco/extract.sha: FORCE $(C)/eco1/gsd_cluster.odb
+	$(call stamp,$@,$(C)/eco1/gsd_cluster.def $(EXTRACT_SOURCES),$(OPEN_VERSION))
+
+$(C)/eco/eco1.spef: $(C)/eco/extract.sha
+	EXTRACT_DEF=$(C)/eco1/gsd_cluster.def EXTRACT_SPEF=$@ $(call cluster_stage_open,flow/cluster/extract.tcl) > $(C)/eco/extract.log
+
+$(C)/eco/inputs.sha: FORCE $(C)/eco1/gsd_cluster.odb $(C)/eco/eco1.spef
+	$(call stamp,$@,$(C)/eco1/gsd_cluster.odb $(C)/eco/eco1.spef $(CLUSTER_BE_SOURCES) flow/cluster/eco.tcl flow/cluster/eco_procs.tcl,)
+
+$(C)/eco/gsd_cluster.odb: $(C)/eco/inputs.sha $(C)/eco1/gsd_cluster.odb
 	$(call cluster_stage,flow/cluster/eco.tcl) > $(C)/eco/eco.log
-	grep -h '^worst slack\|^router violations' $(C)/eco/eco.log
+	grep -h '^worst slack\|^router violations\|^slew round' $(C)/eco/eco.log
 	cat $(C)/eco/metrics.json
 
 $(C)/final/inputs.sha: FORCE $(C)/eco/gsd_cluster.odb
-	$(call stamp,$@,$(C)/eco/gsd_cluster.odb $(CLUSTER_BE_SOURCES) $(T)/final/gsd_tile.gds flow/cluster/finish.tcl flow/cluster/clock_figures.tcl flow/cluster/port_skew.tcl,)
+	$(call stamp,$@,$(C)/eco/gsd_cluster.odb $(CLUSTER_BE_SOURCES) $(T)/final/gsd_tile.gds flow/cluster/finish.tcl,)
 
 $(C)/final/gsd_cluster.odb: $(C)/final/inputs.sha $(C)/eco/gsd_cluster.odb $(T)/final/gsd_tile.gds
 	$(call cluster_stage,flow/cluster/finish.tcl) > $(C)/final/finish.log
-	grep -h 'Placed .* filler\|insertion_ps' $(C)/final/finish.log $(C)/final/clock_tree.rpt
+	grep -h 'Placed .* filler' $(C)/final/finish.log
 	grep -h 'ERROR' $(C)/final/merge.log && exit 1 || true
 	test -s $(C)/final/gsd_cluster.gds
-	cat $(C)/final/metrics.json
+
+# Final parasitics as sign-off extracts them, one SPEF for both corners (the kit has one set
+# of rules), and the final figures on them
+$(C)/final/extract.sha: FORCE $(C)/final/gsd_cluster.odb
+	$(call stamp,$@,$(C)/final/gsd_cluster.def $(EXTRACT_SOURCES),$(OPEN_VERSION))
+
+$(C)/final/gsd_cluster_SS.spef: $(C)/final/extract.sha
+	EXTRACT_DEF=$(C)/final/gsd_cluster.def EXTRACT_SPEF=$@ $(call cluster_stage_open,flow/cluster/extract.tcl) > $(C)/final/extract.log
+	ln -f $@ $(C)/final/gsd_cluster_FF.spef
+
+$(C)/final/report.sha: FORCE $(C)/final/gsd_cluster.odb $(C)/final/gsd_cluster_SS.spef
+	$(call stamp,$@,$(C)/final/gsd_cluster.odb $(C)/final/gsd_cluster_SS.spef $(CLUSTER_BE_SOURCES) flow/cluster/final_report.tcl flow/cluster/eco_procs.tcl flow/cluster/clock_figures.tcl flow/cluster/port_skew.tcl,)
+
+$(C)/final/metrics.json: $(C)/final/report.sha
+	$(call cluster_stage,flow/cluster/final_report.tcl) > $(C)/final/final_report.log
+	grep -h 'insertion_ps' $(C)/final/clock_tree.rpt
+	cat $@
 
 doc/img/gsd_cluster.png: $(C)/final/gsd_cluster.odb flow/cluster/image.tcl
 	IMAGE_STAGE=final IMAGE_FILE=$@ $(call picture,flow/cluster/image.tcl) > $(C)/final/image.log 2>&1

@@ -13,9 +13,9 @@ estimate_parasitics -placement
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set block [ord::get_db_block]
 
-# The mesh units' regions are dropped. They served global placement, and the legalizer keeps
-# every cell outside a group, new clock buffers too, out of them: the tree of a receive
-# buffer entry at the west end got its leaf buffers 100 um away in the corner rows.
+# No region may stay: the legalizer keeps every cell outside a group, new clock buffers too,
+# out of them (the tree of a receive buffer entry at the west end got its leaf buffers 100 um
+# away in the corner rows). Placement drops the regions before its repair; any left go here.
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
 }

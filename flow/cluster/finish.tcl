@@ -1,5 +1,5 @@
-# Cluster final layout: fill, final database, DEF, netlist and parasitics, timing at SS and FF,
-# and the GDS merged with the cells' and the tile's layouts in KLayout
+# Cluster final layout: fill, final database, DEF and netlists, and the GDS merged with the
+# cells' and the tile's layouts in KLayout. Parasitics and timing follow in final_report.tcl.
 source [file join [file dirname [info script]] setup.tcl]
 source flow/common/route_figures.tcl
 
@@ -50,36 +50,6 @@ foreach master [lsort -unique [lmap inst [$block getInsts] { $inst getMaster }]]
   }
 }
 write_verilog -remove_cells $physical $build/final/gsd_cluster_timing.v
-
-# Parasitics, one file a corner, and timing: setup at SS, hold at FF
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach {corner tag} {slow SS fast FF} {
-  write_spef $build/final/gsd_cluster_$tag.spef
-}
-read_spef -corner slow $build/final/gsd_cluster_SS.spef
-read_spef -corner fast $build/final/gsd_cluster_FF.spef
-read_constraints
-set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] clock_figures.tcl]
-write_clock_figures $build/final/clock_tree.rpt
-source [file join [file dirname [info script]] port_skew.tcl]
-report_port_register_spread $build/final/port_skew.rpt
-
-utl::redirectFileBegin $build/final/timing_SS.rpt
-report_tns -max
-report_wns -max
-report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
-report_checks -path_delay max -corner slow -format end -group_path_count 300 -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-utl::redirectFileEnd
-utl::redirectFileBegin $build/final/hold_FF.rpt
-report_checks -path_delay min -corner fast -group_path_count 30 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -corner fast -format end -group_path_count 300 -digits 1
-utl::redirectFileEnd
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-write_metrics final overflow [string trim [read [open $build/final/overflow.txt]]] drc $violations \
-  hold [time_ps [sta::worst_slack -min -corner fast]]
 
 # GDS. KLayout reads the LEFs named in a run-time copy of the platform's technology file, by
 # paths relative to the DEF's folder, or the merged layout loses its vias. The tile comes in

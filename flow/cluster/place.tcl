@@ -44,6 +44,27 @@ if {$mesh_reach > 0} {
   }
 }
 
+# The response allocator answers the four receive units, two at each band end, and the eight
+# crossbar taps, one pair in each tile column, so global placement gets it at the middle of the
+# band's south edge. Left free, it went 54 um east of the middle, and its 20-level paths to the
+# west receive units then missed by 60 ps after routing (run 067). The region guides global
+# placement only and goes with the others before the repair.
+set alloc_width [setting ALLOC_REGION_UM 70]
+if {$alloc_width > 0} {
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set half [expr {round($alloc_width * $dbu / 2)}]
+  set region [odb::dbRegion_create $block alloc]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {$middle - $half}] $band_low [expr {$middle + $half}] [expr {$band_low + round(20.0 * $dbu)}]
+  set group [odb::dbGroup_create $region alloc]
+  foreach inst [$block getInsts] {
+    if {[string match {u_rsp_xbar/u_alloc/*} [$inst getName]]} {
+      $group addInst $inst
+    }
+  }
+  utl::info FLW 44 "Region alloc holds [llength [$group getInsts]] cells."
+}
+
 # A buffer on every port. The core ports' buffers go into the port strips in front of their tiles,
 # where hold repair later adds the delay that the tiles' inputs need.
 buffer_ports
@@ -434,19 +455,6 @@ foreach station $stations {
   [$buffer findITerm Y] connect $tap
   lassign [strip_point $station_x $station_y] x y
   move_cells [list $buffer] $x $y
-  # A station inside a mesh unit's region joins its group, or legalization moves it out
-  # (100 um east at the west end in run 056)
-  foreach group [$block getGroups] {
-    set region [$group getRegion]
-    if {$region eq "NULL"} {
-      continue
-    }
-    foreach box [$region getBoundaries] {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $buffer
-      }
-    }
-  }
   if {$kind eq "band"} {
     lappend taps [list $x $tap]
   }
@@ -472,6 +480,16 @@ foreach tap $taps {
 set_dont_touch [get_cells rst_n_trunk*_buffer]
 set_dont_touch [get_nets -of_objects [get_ports rst_n]]
 utl::info FLW 38 "rst_n: [llength $reset_sinks] loads on a trunk of [llength $stations] buffers."
+
+# The mesh units' regions served global placement and go before the repair: the repair
+# legalizes its buffers as it goes, and kept every cell outside a group out of a group's region,
+# so the buffers on the mesh ports' nets went up to 137 um away (run 066).
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # Electrical repair, then timing at the slow corner with ideal clocks. Repair splits wires at
 # 100 um: left to the slew limit alone, it drove wires of some 250 um from one buffer, 200 ps each.
