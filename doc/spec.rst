@@ -1061,7 +1061,12 @@ that tile's column, beside its inner edge. The mesh receive and transmit
 units of ports 0 and 1 are held to the band's first 150 µm and those of
 ports 2 and 3 to its last 150 µm, beside their pins (run 013). The response
 allocator's registers and the request match sit at the band's centre
-(sections Response crossbar and Request arbiter).
+(sections Response crossbar and Request arbiter); global placement holds the
+allocator to a box 70 µm wide and 20 µm tall at the middle of the band's south
+edge, since left free it went 54 µm east and its paths to the west receive
+units missed after routing (run 067). These regions guide global placement
+only: placement drops them before its repair, which legalizes as it goes and
+would keep every buffer outside a region out of it (runs 066, 069).
 
 The trial global route of run 013 uses 23% to 58% of the wiring strip's
 tracks at cuts through the middle of each tile column, so the strip does not
@@ -1178,8 +1183,7 @@ keeps.
 The raw ``rst_n`` reaches the reset synchronizers along the band on a trunk
 of strong buffers: one at the pin, one every 55 µm up the west channel to
 the band, and one every 110 µm along the band, each synchronizer taking it
-from the nearest band station. Stations inside a mesh unit's region belong to
-that region. With one buffer driving the whole leg from the pin to the band,
+from the nearest band station. With one buffer driving the whole leg from the pin to the band,
 that leg's slew was 0.54 ns at SS against 0.32 (sign-off run 057); with the
 channel stations the electrical check passes (run 061).
 
@@ -1369,6 +1373,16 @@ and the top's registers, against whose mean arrival the input budgets count,
 are clocked about 9 ps ahead of the tiles' registers at FF. Since run 056 each
 core port has a buffer in the port strip in front of its tile, and hold
 repair adds its delay cells there (+4.8 ps at FF by the flow's timing).
+
+The top's ECO and its final figures read parasitics extracted from the
+routed DEF in the same way as sign-off extracts them, with each cut layer's
+resistance set. The layout stages' own extraction read the long band nets
+faster: the clock reached the mesh receive registers 31 ps early at FF, so
+hold repair aimed at it left mesh inputs 2 ps short at sign-off (run 075), and
+a blanket hold margin there crowded the band's ends with buffers whose
+detours missed slew (run 082). On the DEF's extraction the ECO needs no such
+margin, and the routed top of run 084 reads +10.5 ps setup and +8.1 ps hold
+in the flow against +10.9 and +8.1 ps at sign-off.
 
 Verification
 ------------

@@ -82,3 +82,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 081,2026-12-25,cluster,final,4.0,0.0,3.4,456,0,12667.0,73.4,run 077 with a second slew round on the routed wires: routed +4.0 ps setup and +3.4 ps hold (runs/066-cluster-placement-repair.rst)
 082,2026-12-25,cluster,signoff,9.8,,4.1,,,,,whole sign-off of the run 081 layout stopped after slack: slack passes; electrical fails on 5 slew pins at up to 0.337 ns that the flow had under 280 ps (runs/066-cluster-placement-repair.rst)
 083,2026-12-25,cluster,final,-16.5,-45.3,-11.0,394,0,12751.0,73.9,run 081 with the ECO's slew limit at 250 ps: 327 and 142 cells in the two rounds; setup -16.5 ps and hold -11.0 ps; rejected (runs/066-cluster-placement-repair.rst)
+084,2026-12-25,cluster,final,10.5,0.0,8.1,0,0,12487.0,72.4,regions for global placement only and the ECO in two rounds on parasitics extracted from the DEF as sign-off extracts them: placement +42.7 ps; 5252 hold buffers; the flow's own extraction read the same layout at -9.4 ps (runs/084-cluster-eco-extraction.rst)
+085,2026-12-25,tile,signoff,26.7,0.0,5.0,0,0,11147,68.4,whole sign-off of the tile rebuilt on a new machine from commit 25604db: SIGNOFF PASS with the figures of run 058 (runs/084-cluster-eco-extraction.rst)
+086,2026-12-25,cluster,signoff,10.9,,8.1,,,,,sign-off's slack and electrical checks of the run 084 layout: both pass (runs/084-cluster-eco-extraction.rst)
+087,2026-12-25,cluster,signoff,10.9,,8.1,,0,12487,72.4,whole sign-off of the run 084 layout: SIGNOFF OPEN, 29 checks pass, only the half-duplicate goal open; port skew 44.6 ps against 45.45 (runs/084-cluster-eco-extraction.rst)

@@ -13,19 +13,19 @@ gsd_cluster,bench_random_port_gbps_window_start_ns,1776.2
 gsd_cluster,bench_throughput_gbps,281.44
 gsd_cluster,bench_throughput_gbps_window_end_ns,3606
 gsd_cluster,bench_throughput_gbps_window_start_ns,1745.3
-gsd_cluster,cell_area_um2,12019.3
+gsd_cluster,cell_area_um2,12487
 gsd_cluster,core_area_um2,184167
 gsd_cluster,die_area_um2,185179
 gsd_cluster,excepted_endpoints,761
 gsd_cluster,exceptions,14
-gsd_cluster,hold_slack_ns,0.002863
+gsd_cluster,hold_slack_ns,0.008108
 gsd_cluster,max_delays_ns,0.909
 gsd_cluster,period_ns,0.909
-gsd_cluster,power_mw,274.359
-gsd_cluster,setup_slack_ns,0.030357
+gsd_cluster,power_mw,275.604
+gsd_cluster,setup_slack_ns,0.010855
 gsd_cluster,synth_cells,40556
 gsd_cluster,timed_endpoints,76410
-gsd_cluster,wire_length_um,1.59669e+06
+gsd_cluster,wire_length_um,1.54215e+06
 gsd_tile,bench_cycles,2599
 gsd_tile,bench_half_duplicate_gbps,271.14
 gsd_tile,bench_half_duplicate_gbps_window_end_ns,3666.9
