@@ -12,11 +12,13 @@ ci: ci-selftest ci-function ci-flow ci-early ci-verify ci-floorplan
 ci-selftest:
 	! python3 scripts/ci_gate.py tests/cases/ci_gate/negative_slack.json --level gsd_tile --pending /dev/null > /dev/null
 
-# sign-off's function checks on the RTL and the bench, coverage included
+# sign-off's function checks on the RTL and the bench, coverage included, and the proofs of
+# the lanes' surviving mutants
 ci-function:
 	signoff lock
 	signoff run signoff/gsd_tile.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI)/gsd_tile-function
 	signoff run signoff/gsd_cluster.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI)/gsd_cluster-function
+	$(MAKE) mutant-proofs
 
 # both levels at full size through detailed routing, ECO and GDS, held to zero misses less
 # signoff/pending at the tile's end and at the top's placement and end

@@ -15,8 +15,9 @@ named. A valid/ready transfer takes place in the cycle in which valid and
 ready are both high at the rising edge that ends it, and we call that cycle
 the *acceptance cycle*. Cycle numbers such as "cycle c + 4" count rising edges
 of ``clk`` after the acceptance cycle c. Data outputs are undefined while
-their valid is low, and the testbench must not check them then. Inputs are
-ignored while the logic behind them is in reset.
+their valid is low, and the testbench must not check them then, unless the
+port's table below gives their value. Inputs are ignored while the logic
+behind them is in reset.
 
 The values below are used throughout, and the testbench uses them as
 given here. Where the RTL has a parameter of the same name, it holds the
@@ -227,7 +228,8 @@ the test ports are at the southwest corner.
      - out
      - 1
      - clk
-     - last flag of the retired index, valid with ``coreT_done_valid``
+     - last flag of the retired index, valid with ``coreT_done_valid``;
+       low in every other cycle while ``rst_n`` is high
    * - ``coreT_spm_valid``
      - in
      - 1

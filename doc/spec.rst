@@ -1412,3 +1412,37 @@ the interface document by a different author than the RTL's. Its mesh model
 answers each request once, on its request's port, after 6 cycles plus a
 random spread of 0 to 5 cycles, and keeps distant responses travelling
 through a core reset so that the discard rule is exercised.
+
+Sign-off's mutants check passes at both levels and names the mutants that
+survive its draw. One (``u_tracker.retire`` stuck at 1 in the tile's
+``retire_last``) raised ``coreT_done_last`` while ``coreT_done_valid`` was low.
+The interface now gives ``coreT_done_last`` as low in every such cycle while
+``rst_n`` is high, the RTL already behaves so, and the testbench checks it. We
+take the others to be equivalent, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - survivor
+     - why no port can tell it apart
+   * - ``u_rmw.busy_q`` stuck at 0 in ``!rmw_busy`` (``u_index_in.back_empty``)
+     - An operation in the RMW stages holds an entry that the tracker
+       retires only on that operation's own completion, so ``rmw_busy``
+       implies that the tracker is not empty. Argued, and checked by a
+       monitor over every bench run (about 200,000 busy cycles), not proved.
+   * - bit 0 of the constant in ``s2_big_exp + 8'd2`` (``far_exp``)
+     - The exponent step of +2 needs the sum of two all-ones mantissas at
+       shift 0, whose guard, round and sticky bits are 0, so rounding never
+       carries and the step is never taken. Proved by ``make mutant-proofs``
+       (document Equivalent mutants of the lanes).
+   * - bit 6 of the constant in ``fmt_bf16 ? addend_a : 32'd0`` (``u_bf16_high``)
+     - In FP32 mode the idle BF16 adder gets a subnormal in place of zero,
+       and the BF16 half adder flushes every operand with a zero exponent.
+       Proved by ``make mutant-proofs`` for bit 6 and bit 22, with the format
+       free in every cycle.
+   * - ``rsp_valid_q`` stuck at 1 in ``rsp_valid_q && write_select[buffer]``
+       (``u_rsp_buffer.data_q``)
+     - Only buffer entries that are not valid are written, and fan-out reads
+       an entry only through its waiters, which are nonzero exactly while it
+       is valid (assertion ``valid_with_waiters``). Argued, not proved.

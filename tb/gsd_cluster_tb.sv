@@ -429,6 +429,8 @@ module gsd_cluster_tb;
           retired[t]++;
           last_retire[t] = cycle;
         end
+      end else if (judging && rst_n === 1'b1 && done_valid[t] === 1'b0 && done_last[t] !== 1'b0) begin
+        fail($sformatf("tile %0d: done_last %b with no retirement", t, done_last[t]));
       end
 
       if (held_q[t].size() > held_most[t]) held_most[t] = held_q[t].size();

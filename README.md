@@ -25,14 +25,19 @@ half-duplicate goal is open (271.14 GB/s against 280). It passes slack (+10.9 ps
 +8.1 ps hold at FF), clocks (port registers within 44.6 ps of their mean against 45.5 ps),
 electrical (no slew miss, worst 0.278 ns against 0.32, every port buffered), IR drop (1.53%
 against 1.9%), DRC, LVS by trace, levels and the rest. Every open item stands in
-`signoff/pending` with its figure.
+`signoff/pending` with its figure. Run 087 judged the testbench of commit 94108af. The later
+check of `coreT_done_last` changes no RTL or layout, and was run by the bench in both
+simulators and by sign-off's bench and mutants checks at the tile level, not by a whole
+sign-off.
 
 Closed:
 
 - the specification, the interface and the review table (R1 to R28, and S1 to S4 of the second review);
 - both protocol models (`make model`), and the workload's locked throughput goal in the testbench;
 - mutants and coverage at both levels, with a test-mode phase in the `reset_both` run that
-  catches test_mode inverted at a reset bypass;
+  catches test_mode inverted at a reset bypass. Of the mutants that survive sign-off's draw, one
+  (the tile's `retire_last`) is caught by a testbench check of `coreT_done_last`, two in the lanes are proved equivalent (`make mutant-proofs`), and two are
+  argued equivalent and not proved (specification, section Verification);
 - the tile: SIGNOFF PASS at every check that applies (runs 038, 058 and 085), with the drop at 0.189% of its 0.5% share;
 - the top (run 087): every check of sign-off but the half-duplicate goal;
 - placement of both levels within 5% of the period at SS: the top at +42.7 ps with ideal clocks
@@ -92,6 +97,7 @@ that ends in SIGNOFF PASS at every level is signed off.
 |---|---|
 | `make ci` | the landing checks: sign-off's function checks, mutants and coverage, both levels to GDS, early sign-off of the placed levels, equivalence of the routed netlists, the X check, scan flush and the floorplan check (`.ci/run` calls it) |
 | `make bench` | every testbench run in the four-state simulator |
+| `make mutant-proofs` | proofs that two mutants which survive sign-off's mutant check are equivalent, and two cases that must fail (CI runs it) |
 | `make model` | the protocol models (outside CI, needs the Debian package `rumur`) |
 | `make final-tile`, `make final-cluster` | one level's flow up to a stage (also `place-cluster`, `cts-cluster` and the like) |
 | `make signoff` | the whole rebuild of both levels, `signoff run` on each, then flat timing, the clock report, the IR maps and the scan flush of the routed netlists (outside CI) |
