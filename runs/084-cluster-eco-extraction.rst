@@ -100,6 +100,10 @@ only the project's half-duplicate goal open. The figures went to ``runs/signoff.
 
 Against run 065 (the run 060 layout) the port registers' spread rose from 31.4 to 44.6 ps at SS,
 less than a picosecond inside the limit. The latest register is ``g_tx[0].u_tx/flit_q[42]`` at
-606.6 ps, which the flow's own spread report, counting 1,634 port registers against sign-off's
-1,625, read at 26.7 ps from a mean 20 ps later. The drop on VDD rose from 1.12% to 1.53%, at a
-hold buffer in the north port strip. Neither was worked on in this run.
+606.6 ps. The flow's spread report had read 26.7 ps, since it measured from the port
+registers' own mean (582.0 ps) where sign-off measures from the mean of every register of
+``clk`` (562.0 ps). The report now takes sign-off's reference and reads 44.6 ps at SS and
+40.5 ps at FF on the same layout (the final DEF is unchanged to the byte), and 32.2 ps after
+the tree, so routing and the ECO add about 12 ps. The balancing step still aims the early
+port groups at the port registers' median. The drop on VDD rose from 1.12% to 1.53%, at a
+hold buffer in the north port strip. Neither the spread nor the drop was worked on further.

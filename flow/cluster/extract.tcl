@@ -35,6 +35,6 @@ set stream [open $spef_file]
 set nets [regexp -all -line {^\*D_NET } [read $stream]]
 close $stream
 if {$nets < 10000} {
-  utl::error FLW 81 "Only $nets extracted nets in $spef_file."
+  utl::error FLW 83 "Only $nets extracted nets in $spef_file."
 }
 puts "extracted nets: $nets"

@@ -149,13 +149,19 @@ proc balance_port_registers {round} {
   return $added
 }
 
+# The spread as sign-off measures it: each port register against the mean arrival at every
+# register of clk. The port registers' own mean lies about 20 ps later (run 087), so a spread
+# taken from it read 26.7 ps where sign-off read 44.6.
 proc report_port_register_spread {path} {
   set pins [port_register_clock_pins]
+  set sinks [all_registers -rise_clock clk -edge_triggered -clock_pins]
   set out [open $path w]
   foreach corner {slow fast} {
     set arrivals [port_register_arrivals $pins $corner]
     set values [dict values $arrivals]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set all [dict values [port_register_arrivals $sinks $corner]]
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set own_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set worst 0
     set worst_name ""
     set outside 0
@@ -169,8 +175,8 @@ proc report_port_register_spread {path} {
         set worst_name $name
       }
     }
-    puts $out [format "corner %s: %d port registers, mean %.1f ps, worst %.1f ps from it at %s, %d beyond 45.5 ps" \
-      $corner [llength $values] $mean $worst $worst_name $outside]
+    puts $out [format "corner %s: %d port registers (own mean %.1f ps) against the mean %.1f ps of %d registers, worst %.1f ps from it at %s, %d beyond 45.5 ps" \
+      $corner [llength $values] $own_mean $mean [llength $all] $worst $worst_name $outside]
   }
   close $out
 }
