@@ -107,3 +107,25 @@ registers' own mean (582.0 ps) where sign-off measures from the mean of every re
 the tree, so routing and the ECO add about 12 ps. The balancing step still aims the early
 port groups at the port registers' median. The drop on VDD rose from 1.12% to 1.53%, at a
 hold buffer in the north port strip. Neither the spread nor the drop was worked on further.
+
+Flat timing of both levels (own script, ``make -f scripts/analysis.mk flat-timing``) on the
+netlists and parasitics of sign-off runs 085 and 087 meets setup and hold in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - worst slack
+     - worst across a tile edge
+   * - func, SS setup
+     - +10.9 ps
+     - +56.1 ps
+   * - func, FF hold
+     - +5.0 ps
+     - +19.2 ps
+   * - shift, SS setup
+     - +249.2 ps
+     - +8281.0 ps
+   * - shift, FF hold
+     - +6.1 ps
+     - +15.9 ps

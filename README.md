@@ -46,6 +46,8 @@ Closed:
   clocks after placement is -0.009 ps, printed as -0.0, and is repaired after the tree;
 - the top's ECO and final figures on parasitics extracted from the DEF as sign-off extracts
   them, which read the routed top within 0.4 ps of sign-off (runs/084-cluster-eco-extraction.rst).
+- flat timing of both levels across the hierarchy (own script, on the netlists and parasitics
+  of sign-off runs 085 and 087): setup at SS and hold at FF met in both modes.
 
 Open:
 
@@ -58,7 +60,7 @@ Open:
 |---|---|---|---|
 | core clock, setup at SS (0.63 V, 100 C) | 909 ps, slack >= 0 | tile +26.7 ps; top +10.9 ps at sign-off, +10.5 ps by the flow, after placement +42.7 ps with ideal clocks | run 038; runs 087, 084 |
 | hold at FF | slack >= 0 | tile +5.0 ps; top +8.1 ps at sign-off (mesh1_rsp_flit[241] into its receive register), +8.1 ps by the flow | run 038; runs 087, 084 |
-| flat timing of both levels (own script, routed netlists and extracted wires) | slack >= 0 | met in both modes: func SS setup +77.8 ps and FF hold +13.2 ps worst across the tile boundary, shift FF hold +9.9 ps | run 060 layout, `make -f scripts/analysis.mk flat-timing FLAT_STAGE=final` |
+| flat timing of both levels (own script, sign-off's routed netlists and extracted wires) | slack >= 0 | met in both modes: func setup at SS +10.9 ps worst (+56.1 ps across a tile edge), func hold at FF +5.0 ps (+19.2 ps across an edge), shift hold at FF +6.1 ps (+15.9 ps) | sign-off runs 085 and 087, `make -f scripts/analysis.mk flat-timing` |
 | workload throughput (power virus) | >= 280 GB/s | 281.44 GB/s | testbench, commit e00bf5d |
 | half-duplicate throughput (project goal) | >= 280 GB/s | 271.14 GB/s (open) | testbench, commit e00bf5d |
 | random-port stress | 244 to 252 GB/s expected | 247.02 GB/s | testbench, commit e00bf5d |
