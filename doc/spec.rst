@@ -1118,32 +1118,33 @@ beside it switch every cycle under the power virus. Each tile holds 134
 clock gates, 129 of them in the scratchpad, so the tile's own tree has more
 gates to balance than the plan's 32.
 
-The ports' budgets count from the mean clock arrival at the registers on
-port paths, and every such register must lie within 5% of the period
+The ports' budgets count from the mean clock arrival at the registers of
+``clk``, and every register on a port path must lie within 5% of the period
 (45.5 ps) of that mean at every corner. The tree builder balances gated
 against free branches coarsely: the receive data registers of mesh port 3
 were clocked about 95 ps before the mean (runs 055 and 056). After the trees
 are built, each leaf buffer whose port registers all arrive early gets
 buffers in front of it, about 20 ps each, until its latest port register
 nears the median of all port registers; a buffer higher in the tree would
-delay whole branches, so only leaves get them. In run 060 that put 77
-buffers on 35 leaves, and the routed top's port registers lie within 36.0 ps
-of their mean at SS and 22.2 ps at FF by the flow's timing.
+delay whole branches, so only leaves get them. The port registers' own mean
+lies about 20 ps after the mean of every register, and the latest port
+register (``g_tx[0].u_tx/flit_q[42]``, at the band's west end) sets the
+spread: 44.6 ps at SS in the routed top of run 084, 32.2 ps after the tree.
 
-.. list-table:: Clock tree of the routed top at SS (run 060)
+.. list-table:: Clock tree of the routed top at SS (sign-off run 087, own clock report)
    :header-rows: 1
    :widths: 60 40
 
    * - item
      - figure
    * - tile clock pins
-     - 342.5 to 355.5 ps (13.0 ps apart)
-   * - tile registers (pin plus 181.2 ps inside the tile)
-     - 523.7 to 536.8 ps
+     - 377.0 to 393.0 ps (15.9 ps apart)
+   * - tile registers
+     - 542.4 to 587.0 ps, tile means within 16.3 ps
    * - top registers, 16,830
-     - 491.3 to 573.1 ps, mean 535.7 ps
+     - 526.0 to 606.6 ps, mean 562.1 ps
    * - insertion, largest
-     - 573.1 ps
+     - 606.6 ps
 
 .. list-table:: Clock targets
    :header-rows: 1

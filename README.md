@@ -66,8 +66,8 @@ Open:
 | random-port stress | 244 to 252 GB/s expected | 247.02 GB/s | testbench, commit e00bf5d |
 | port registers against their mean clock arrival | within 5% of the period (45.5 ps) at every corner | 44.6 ps at SS, 41.8 ps at TT, 40.5 ps at FF | run 087 |
 | mesh input to scratchpad write | <= 12 cycles | 12 cycles | specification, section Pipeline |
-| insertion delay to the registers | <= 650 ps | 606.6 ps at SS | run 084, the flow's clock report |
-| skew across the tiles' registers | <= 120 ps | 15.9 ps at SS (558.1 to 574.0 ps) | run 084, the flow's clock report |
+| insertion delay to the registers | <= 650 ps | 574.8 ps to the northeast tile's registers, 606.6 ps largest, at SS | own clock report on sign-off runs 085 and 087 |
+| skew across the tiles' registers | <= 120 ps | 44.6 ps at SS (542.4 to 587.0 ps); tile means within 16.3 ps, tile clock pins within 15.9 ps | own clock report on sign-off runs 085 and 087 |
 | tile utilization | 70% | 68.4% | run 038 |
 | outline | about 1.8:1, channels <= 10 um | 564.948 x 327.780 um, 1.72:1, channels 9.6 to 9.9 um; port strips added after RTL freeze | specification, section Floorplan |
 | SLVT share | <= 35% of cells | tile 6.1%; top 4.2% synthesized, 16.9% routed | runs 010, 084 |
