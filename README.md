@@ -22,7 +22,7 @@ constraints and flow are unchanged since. Both levels go to GDS in CI.
 The top's whole sign-off of the layout of this commit (run 087, flow run 084, both modes, all
 corners, DRC over 377 windows) ends in SIGNOFF OPEN: 29 checks pass and only the project's own
 half-duplicate goal is open (271.14 GB/s against 280). It passes slack (+10.9 ps setup at SS,
-+8.1 ps hold at FF), clocks (port registers within 44.6 ps of their mean against 45.5 ps),
++8.1 ps hold at FF), clocks (port registers within 44.6 ps of the mean arrival at every register, against 45.5 ps),
 electrical (no slew miss, worst 0.278 ns against 0.32, every port buffered), IR drop (1.53%
 against 1.9%), DRC, LVS by trace, levels and the rest. Every open item stands in
 `signoff/pending` with its figure. Run 087 judged the testbench of commit 94108af. The later
@@ -36,8 +36,8 @@ Closed:
 - both protocol models (`make model`), and the workload's locked throughput goal in the testbench;
 - mutants and coverage at both levels, with a test-mode phase in the `reset_both` run that
   catches test_mode inverted at a reset bypass. Of the mutants that survive sign-off's draw, one
-  (the tile's `retire_last`) is caught by a testbench check of `coreT_done_last`, two in the lanes are proved equivalent (`make mutant-proofs`), and two are
-  argued equivalent and not proved (specification, section Verification);
+  (the tile's `retire_last`) is caught by a testbench check of `coreT_done_last`, two in the
+  lanes are proved equivalent (`make mutant-proofs`), and two are argued equivalent and not proved (specification, section Verification);
 - the tile: SIGNOFF PASS at every check that applies (runs 038, 058 and 085), with the drop at 0.189% of its 0.5% share;
 - the top (run 087): every check of sign-off but the half-duplicate goal;
 - placement of both levels within 5% of the period at SS: the top at +42.7 ps with ideal clocks
@@ -45,7 +45,7 @@ Closed:
   held to the band's middle there (runs/066-cluster-placement-repair.rst). Its hold with ideal
   clocks after placement is -0.009 ps, printed as -0.0, and is repaired after the tree;
 - the top's ECO and final figures on parasitics extracted from the DEF as sign-off extracts
-  them, which read the routed top within 0.4 ps of sign-off (runs/084-cluster-eco-extraction.rst).
+  them, which read the routed top within 0.4 ps of sign-off (runs/084-cluster-eco-extraction.rst);
 - flat timing of both levels across the hierarchy (own script, on the netlists and parasitics
   of sign-off runs 085 and 087): setup at SS and hold at FF met in both modes.
 
@@ -73,7 +73,7 @@ Open:
 | SLVT share | <= 35% of cells | tile 6.1%; top 4.2% synthesized, 16.9% routed | runs 010, 084 |
 | static IR drop, tile (at the virus power) | <= 0.5% | 0.189% (1.32 mV, worst rail) | run 038 |
 | static IR drop, top (at the virus power) | <= 1.9% | VDD 1.53% (10.7 mV), VSS 1.20% (8.41 mV), fed at the bumps | run 087 |
-| cells | tile <= 74,000, top <= 50,000 | tile 58,443 synthesized, 65,801 routed; top 40,564 synthesized | run 001; run 038; run 049 |
+| cells (synthesized, as sign-off's size check counts them) | tile <= 74,000, top <= 50,000 | tile 58,443; top 40,556 (40,313 without buffers and ties). Routed, with the tree, repair and ECO cells: tile 65,801, top 76,587 | run 001; run 087; runs 038, 084 |
 
 ## Layout
 
