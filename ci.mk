@@ -13,7 +13,7 @@ ci-selftest:
 	! python3 scripts/ci_gate.py tests/cases/ci_gate/negative_slack.json --level gsd_tile --pending /dev/null > /dev/null
 
 # sign-off's function checks on the RTL and the bench, coverage included, and the proofs of
-# the lanes' surviving mutants
+# the surviving mutants
 ci-function:
 	signoff lock
 	signoff run signoff/gsd_tile.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI)/gsd_tile-function

@@ -1431,12 +1431,13 @@ take the others to be equivalent, for the reasons below.
      - An operation in the RMW stages holds an entry that the tracker
        retires only on that operation's own completion, so ``rmw_busy``
        implies that the tracker is not empty. Argued, and checked by a
-       monitor over every bench run (about 200,000 busy cycles), not proved.
+       monitor over every bench run (about 200,000 busy cycles), not proved:
+       the proof attempts did not finish (document Equivalent mutants).
    * - bit 0 of the constant in ``s2_big_exp + 8'd2`` (``far_exp``)
      - The exponent step of +2 needs the sum of two all-ones mantissas at
        shift 0, whose guard, round and sticky bits are 0, so rounding never
        carries and the step is never taken. Proved by ``make mutant-proofs``
-       (document Equivalent mutants of the lanes).
+       (document Equivalent mutants).
    * - bit 6 of the constant in ``fmt_bf16 ? addend_a : 32'd0`` (``u_bf16_high``)
      - In FP32 mode the idle BF16 adder gets a subnormal in place of zero,
        and the BF16 half adder flushes every operand with a zero exponent.
@@ -1446,4 +1447,6 @@ take the others to be equivalent, for the reasons below.
        (``u_rsp_buffer.data_q``)
      - Only buffer entries that are not valid are written, and fan-out reads
        an entry only through its waiters, which are nonzero exactly while it
-       is valid (assertion ``valid_with_waiters``). Argued, not proved.
+       is valid (assertion ``valid_with_waiters``). Proved by
+       ``make mutant-proofs`` on the buffer and fan-out, from any state that
+       keeps this invariant.

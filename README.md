@@ -36,8 +36,9 @@ Closed:
 - both protocol models (`make model`), and the workload's locked throughput goal in the testbench;
 - mutants and coverage at both levels, with a test-mode phase in the `reset_both` run that
   catches test_mode inverted at a reset bypass. Of the mutants that survive sign-off's draw, one
-  (the tile's `retire_last`) is caught by a testbench check of `coreT_done_last`, two in the
-  lanes are proved equivalent (`make mutant-proofs`), and two are argued equivalent and not proved (specification, section Verification);
+  (the tile's `retire_last`) is caught by a testbench check of `coreT_done_last`, three are
+  proved equivalent (`make mutant-proofs`), and one, the tile's `busy_q` in `back_empty`, is
+  argued equivalent and not proved (specification, section Verification);
 - the tile: SIGNOFF PASS at every check that applies (runs 038, 058 and 085), with the drop at 0.189% of its 0.5% share;
 - the top (run 087): every check of sign-off but the half-duplicate goal;
 - placement of both levels within 5% of the period at SS: the top at +42.7 ps with ideal clocks
@@ -99,7 +100,7 @@ that ends in SIGNOFF PASS at every level is signed off.
 |---|---|
 | `make ci` | the landing checks: sign-off's function checks, mutants and coverage, both levels to GDS, early sign-off of the placed levels, equivalence of the routed netlists, the X check, scan flush and the floorplan check (`.ci/run` calls it) |
 | `make bench` | every testbench run in the four-state simulator |
-| `make mutant-proofs` | proofs that two mutants which survive sign-off's mutant check are equivalent, and two cases that must fail (CI runs it) |
+| `make mutant-proofs` | proofs that three mutants which survive sign-off's mutant check are equivalent, and three neighbouring cases that must fail (CI runs it) |
 | `make model` | the protocol models (outside CI, needs the Debian package `rumur`) |
 | `make final-tile`, `make final-cluster` | one level's flow up to a stage (also `place-cluster`, `cts-cluster` and the like) |
 | `make signoff` | the whole rebuild of both levels, `signoff run` on each, then flat timing, the clock report, the IR maps and the scan flush of the routed netlists (outside CI) |
