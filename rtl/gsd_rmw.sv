@@ -67,28 +67,23 @@ module gsd_rmw #(
   // passes entering the pipeline
   logic               pass_valid;
   logic [4:0]         pass_slot;
-  logic [4:0]         pass_entry;
   logic [BUFFERS-1:0] pass_buffer;
   logic               pass_high;
-  logic               pass_last;
 
   if (PASSES == 2) begin : g_two_pass
     logic               second;
     logic [4:0]         held_slot;
-    logic [4:0]         held_entry;
     logic [BUFFERS-1:0] held_buffer;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         second <= 1'b0;
         held_slot <= '0;
-        held_entry <= '0;
         held_buffer <= '0;
       end else begin
         second <= accept;
         if (accept) begin
           held_slot <= op_slot;
-          held_entry <= op_entry;
           held_buffer <= write_buffer;
         end
       end
@@ -97,18 +92,14 @@ module gsd_rmw #(
     assign op_ready = ~second;
     assign pass_valid = accept | second;
     assign pass_slot = second ? held_slot : op_slot;
-    assign pass_entry = second ? held_entry : op_entry;
     assign pass_buffer = second ? held_buffer : write_buffer;
     assign pass_high = second;
-    assign pass_last = second;
   end else begin : g_one_pass
     assign op_ready = 1'b1;
     assign pass_valid = op_valid;
     assign pass_slot = op_slot;
-    assign pass_entry = op_entry;
     assign pass_buffer = write_buffer;
     assign pass_high = 1'b0;
-    assign pass_last = 1'b1;
   end
 
   // control pipeline, cycles 6 to 11
@@ -130,18 +121,6 @@ module gsd_rmw #(
   logic               high9;
   logic               high10;
   logic               high11;
-  logic               last6;
-  logic               last7;
-  logic               last8;
-  logic               last9;
-  logic               last10;
-  logic               last11;
-  logic [4:0]         entry6;
-  logic [4:0]         entry7;
-  logic [4:0]         entry8;
-  logic [4:0]         entry9;
-  logic [4:0]         entry10;
-  logic [4:0]         entry11;
   logic [BUFFERS-1:0] buffer6;
   logic [BUFFERS-1:0] buffer7;
   logic [BUFFERS-1:0] buffer8;
@@ -179,18 +158,6 @@ module gsd_rmw #(
       high9 <= 1'b0;
       high10 <= 1'b0;
       high11 <= 1'b0;
-      last6 <= 1'b0;
-      last7 <= 1'b0;
-      last8 <= 1'b0;
-      last9 <= 1'b0;
-      last10 <= 1'b0;
-      last11 <= 1'b0;
-      entry6 <= '0;
-      entry7 <= '0;
-      entry8 <= '0;
-      entry9 <= '0;
-      entry10 <= '0;
-      entry11 <= '0;
       buffer6 <= '0;
       buffer7 <= '0;
       buffer8 <= '0;
@@ -218,18 +185,6 @@ module gsd_rmw #(
       high9 <= high8;
       high10 <= high9;
       high11 <= high10;
-      last6 <= pass_last;
-      last7 <= last6;
-      last8 <= last7;
-      last9 <= last8;
-      last10 <= last9;
-      last11 <= last10;
-      entry6 <= pass_entry;
-      entry7 <= entry6;
-      entry8 <= entry7;
-      entry9 <= entry8;
-      entry10 <= entry9;
-      entry11 <= entry10;
       buffer6 <= pass_buffer;
       buffer7 <= buffer6;
       buffer8 <= buffer7;
@@ -241,9 +196,11 @@ module gsd_rmw #(
     end
   end
 
+  // The tracker entry is released as its op is accepted, which frees it six cycles before the write. The
+  // op carries its own slot and data from here, and busy keeps the tile from reading empty until the write.
   assign busy = busy_q;
-  assign done_valid = valid11 & last11;
-  assign done_entry = entry11;
+  assign done_valid = accept;
+  assign done_entry = op_entry;
 
   // format, registered beside the lanes
   logic fmt_q;

@@ -1,6 +1,6 @@
 // Tracker: 32 entries in index order, each holding the destination slot, the last flag and a done bit.
 // The index in the lookup register takes the entry at the tail when the coalescer takes it, the RMW unit marks
-// an entry done when its add has been written, and the entry at the head retires when it is done, one a cycle,
+// an entry done when it accepts the entry's op, and the entry at the head retires when it is done, one a cycle,
 // which gives the core its completion pulses in index order.
 module gsd_tracker (
   input  logic             clk,
