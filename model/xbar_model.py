@@ -39,6 +39,7 @@ class Config:
         self.tracker = 32
         self.banks = 4
         self.bank_entries = 8
+        self.bank_release = "drain"        # coalescer entry freed: drain (last waiter issued), arrival (response taken)
         self.tile_req_credits = 4
         self.front = 3                     # index accepted to request register
         self.front_extra = 3               # stages of the tile beyond those the model draws (hold 20 + L with the centre match)
@@ -102,7 +103,7 @@ class Tile:
             self.bank_of_row = bank
             self.bank_used[bank] += 1
             entry = self.free_entries.pop()
-            self.entries[entry] = {"row": row, "waiters": [], "bank": bank}
+            self.entries[entry] = {"row": row, "waiters": [], "bank": bank, "entry": entry}
             self.pending[row] = entry
             self.requests.append((now + cfg.front + cfg.front_extra, entry))
         record = [self.seq, False, slot]
@@ -118,31 +119,37 @@ class Tile:
             sim.tile_request(now, self.number, entry)
 
     def response(self, entry):
-        row = self.entries[entry]["row"]
-        del self.pending[row]
-        self.buffer.append(entry)
+        held = self.entries[entry]
+        del self.pending[held["row"]]
+        self.buffer.append(held)
+        if self.cfg.bank_release == "arrival":
+            self.release_entry(entry)
+
+    def release_entry(self, entry):
+        self.bank_used[self.entries[entry]["bank"]] -= 1
+        del self.entries[entry]
+        self.free_entries.append(entry)
 
     def fanout(self, now, sim):
         best = None
-        for entry in self.buffer:
-            for record in self.entries[entry]["waiters"]:
+        for held in self.buffer:
+            for record in held["waiters"]:
                 if record[2] == self.last_slot:
                     continue
                 if best is None or record[0] < best[1][0]:
-                    best = (entry, record)
+                    best = (held, record)
         if best is None:
             self.last_slot = None
             self.fanout_idle += 1
             return
-        entry, record = best
+        held, record = best
         self.last_slot = record[2]
-        self.entries[entry]["waiters"].remove(record)
+        held["waiters"].remove(record)
         sim.at(now + self.cfg.rmw, self.mark_done, record)
-        if not self.entries[entry]["waiters"]:
-            self.buffer.remove(entry)
-            self.bank_used[self.entries[entry]["bank"]] -= 1
-            del self.entries[entry]
-            self.free_entries.append(entry)
+        if not held["waiters"]:
+            self.buffer.remove(held)
+            if self.cfg.bank_release == "drain":
+                self.release_entry(held["entry"])
             sim.at(now + 1 + 1, sim.tile_credit_back, self.number)
 
     def mark_done(self, now, record):

@@ -1,7 +1,8 @@
-// Coalescer: 4 banks of 8 pending row fetches, each with its row, a waiter mask over the tracker entries and a
-// state (free, waiting for its response, response arrived). The index in the lookup register is compared
-// against all entries of its bank in one cycle: a hit adds the new tracker entry to the waiter mask, a miss takes
-// the first free entry of the bank and asks for a request. To keep the lookup shallow, the row and mask of each
+// Coalescer: 4 banks of 8 pending row fetches, each with its row and a waiter mask over the tracker entries. An
+// entry waits from its miss until its response is taken, when the mask moves to the response buffer and the entry
+// is free for the bank's next miss. The index in the lookup register is compared against all entries of its bank
+// in one cycle: a hit adds the new tracker entry to the waiter mask, a miss takes the first free entry of the bank
+// and asks for a request. To keep the lookup shallow, the row and mask of each
 // bank's first free entry are written whenever the bank is looked up, and only the state depends on the compare.
 module gsd_coalescer (
   input  logic        clk,
@@ -22,16 +23,12 @@ module gsd_coalescer (
   input  logic        arrive_valid,
   input  logic [4:0]  arrive_entry,
   output logic        arrive_waiting,
-  output logic [31:0] arrive_mask,
-
-  input  logic        free_valid,
-  input  logic [4:0]  free_entry
+  output logic [31:0] arrive_mask
 );
 
   localparam int ENTRIES = 32;
   localparam int WAYS = 8;
 
-  logic [ENTRIES-1:0]       busy_q;
   logic [ENTRIES-1:0]       waiting_q;
   logic [ENTRIES-1:0][31:0] row_q;
   logic [ENTRIES-1:0][31:0] mask_q;
@@ -40,7 +37,6 @@ module gsd_coalescer (
   logic [3:0]         bank_select;
   logic [31:0]        tail_onehot;
   logic [ENTRIES-1:0] arrive_onehot;
-  logic [ENTRIES-1:0] free_onehot;
 
   always_comb begin
     bank_select = '0;
@@ -49,8 +45,6 @@ module gsd_coalescer (
     tail_onehot[tracker_tail] = 1'b1;
     arrive_onehot = '0;
     arrive_onehot[arrive_entry] = arrive_valid;
-    free_onehot = '0;
-    free_onehot[free_entry] = free_valid;
   end
 
   // First free entry of each bank
@@ -64,7 +58,7 @@ module gsd_coalescer (
     bank_free_way = '0;
     for (int bank = 0; bank < 4; bank++) begin
       for (int way = WAYS - 1; way >= 0; way--) begin
-        if (!busy_q[bank*WAYS + way]) begin
+        if (!waiting_q[bank*WAYS + way]) begin
           bank_has_free[bank] = 1'b1;
           bank_free_way[bank] = 3'(way);
         end
@@ -113,7 +107,6 @@ module gsd_coalescer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy_q <= '0;
       waiting_q <= '0;
       row_q <= '0;
       mask_q <= '0;
@@ -126,15 +119,9 @@ module gsd_coalescer (
           mask_q[entry] <= mask_q[entry] | tail_onehot;
         end
         if (allocate[entry]) begin
-          busy_q[entry] <= 1'b1;
           waiting_q[entry] <= 1'b1;
-        end else begin
-          if (free_onehot[entry]) begin
-            busy_q[entry] <= 1'b0;
-          end
-          if (arrive_onehot[entry]) begin
-            waiting_q[entry] <= 1'b0;
-          end
+        end else if (arrive_onehot[entry]) begin
+          waiting_q[entry] <= 1'b0;
         end
       end
     end
@@ -143,9 +130,5 @@ module gsd_coalescer (
   // Response lookup
   assign arrive_waiting = waiting_q[arrive_entry];
   assign arrive_mask = mask_q[arrive_entry];
-
-  // A freed entry must hold a response that has been fanned out
-  free_after_arrival: assert property (@(posedge clk) disable iff (!rst_n)
-    free_valid |-> busy_q[free_entry] && !waiting_q[free_entry]);
 
 endmodule

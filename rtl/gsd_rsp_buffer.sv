@@ -1,9 +1,8 @@
-// Response buffer: the tile's response register and DEPTH buffered rows, each with its coalescer entry and the
-// waiters still to be fanned out. A registered response whose coalescer entry is waiting takes a free buffer
-// entry and a copy of the entry's waiter mask; any other response is dropped as stale. The fan-out clears a
-// waiter bit per issue, and the issue of an entry's last waiter frees the buffer entry at once and its
-// coalescer entry one cycle later. Each freed entry and each dropped response returns one credit, at most one
-// pulse a cycle.
+// Response buffer: the tile's response register and DEPTH buffered rows, each with the waiters still to be fanned
+// out. A registered response whose coalescer entry is waiting takes a free buffer entry and a copy of the entry's
+// waiter mask; any other response is dropped as stale. The fan-out clears a waiter bit per issue, and the issue
+// of an entry's last waiter frees the buffer entry. Each freed entry and each dropped response returns one
+// credit, at most one pulse a cycle.
 module gsd_rsp_buffer #(
   parameter int DEPTH = 6
 ) (
@@ -25,9 +24,6 @@ module gsd_rsp_buffer #(
   output logic [DEPTH-1:0][31:0]  waiters,
   output logic [31:0]             pending,
   output logic [DEPTH-1:0][255:0] rows,
-
-  output logic                    free_valid,
-  output logic [4:0]              free_entry,
 
   output logic                    stale,
   output logic                    empty
@@ -55,7 +51,6 @@ module gsd_rsp_buffer #(
 
   // Buffer entries
   logic [DEPTH-1:0]        valid_q;
-  logic [DEPTH-1:0][4:0]   entry_q;
   logic [DEPTH-1:0][31:0]  waiter_q;
   logic [DEPTH-1:0][255:0] data_q;
   logic [31:0]             pending_q;
@@ -94,17 +89,15 @@ module gsd_rsp_buffer #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
-      entry_q <= '0;
       waiter_q <= '0;
       data_q <= '0;
       pending_q <= '0;
     end else begin
       pending_q <= (pending_q & ~issue_waiter) | (accept ? arrive_mask : 32'd0);
       for (int buffer = 0; buffer < DEPTH; buffer++) begin
-        // Row data and entry are written into the free entry ahead of the stale check
+        // Row data are written into the free entry ahead of the stale check
         if (rsp_valid_q && write_select[buffer]) begin
           data_q[buffer] <= rsp_data_q;
-          entry_q[buffer] <= rsp_entry_q;
         end
         if (accept && write_select[buffer]) begin
           valid_q[buffer] <= 1'b1;
@@ -123,26 +116,6 @@ module gsd_rsp_buffer #(
   assign pending = pending_q;
   assign rows = data_q;
   assign empty = (valid_q == '0);
-
-  // The coalescer entry is freed from the registered release, which leaves the late release only a flop to
-  // load. The released buffer entry cannot be written again before the cycle after.
-  logic [DEPTH-1:0] released_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      released_q <= '0;
-    end else begin
-      released_q <= release_select;
-    end
-  end
-
-  always_comb begin
-    free_valid = |released_q;
-    free_entry = '0;
-    for (int buffer = 0; buffer < DEPTH; buffer++) begin
-      free_entry = free_entry | (entry_q[buffer] & {5{released_q[buffer]}});
-    end
-  end
 
   // Credit return
   // The release comes late in the cycle, so it only selects between two counts formed without it.

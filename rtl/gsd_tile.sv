@@ -90,8 +90,6 @@ module gsd_tile #(
   logic [4:0]                  arrive_entry;
   logic                        arrive_waiting;
   logic [31:0]                 arrive_mask;
-  logic                        free_valid;
-  logic [4:0]                  free_entry;
   logic [RSP_DEPTH-1:0][31:0]  waiters;
   logic [31:0]                 pending;
   logic [RSP_DEPTH-1:0][255:0] rows;
@@ -171,9 +169,7 @@ module gsd_tile #(
     .arrive_valid   (arrive_valid),
     .arrive_entry   (arrive_entry),
     .arrive_waiting (arrive_waiting),
-    .arrive_mask    (arrive_mask),
-    .free_valid     (free_valid),
-    .free_entry     (free_entry)
+    .arrive_mask    (arrive_mask)
   );
 
   gsd_tracker u_tracker (
@@ -230,8 +226,6 @@ module gsd_tile #(
     .waiters        (waiters),
     .pending        (pending),
     .rows           (rows),
-    .free_valid     (free_valid),
-    .free_entry     (free_entry),
     .stale          (stale),
     .empty          (buffer_empty)
   );
