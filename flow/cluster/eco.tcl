@@ -22,6 +22,7 @@ report_worst_slack -min -digits 1
 
 set hold_margin 5
 unset_dont_touch [get_cells -quiet rst_n_trunk*_buffer]
+unset_dont_touch [get_nets -quiet rst_n_trunk*]
 set_max_transition 280 [current_design]
 global_route -start_incremental
 set changed [fix_slew 2]

@@ -37,6 +37,7 @@ if {[sta::worst_slack -min -corner fast] < $hold_margin} {
 # The limit here is 280 ps against Liberty's 320, which leaves a margin for the wires that
 # this round changes.
 unset_dont_touch [get_cells -quiet rst_n_trunk*_buffer]
+unset_dont_touch [get_nets -quiet rst_n_trunk*]
 set_max_transition 280 [current_design]
 fix_slew 1
 
