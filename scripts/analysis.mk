@@ -48,7 +48,7 @@ flat_name := $(FLAT_TILE_STAGE)-$(FLAT_CLUSTER_STAGE)
 flat_session = $(STA) -no_splash -threads $(ANALYSIS_THREADS) -exit $(1)
 export_session = $(OPENROAD) -no_splash -threads $(ANALYSIS_THREADS) -exit scripts/flat_timing.tcl
 
-.PHONY: flat-timing clock-report ir-maps analysis-selftest
+.PHONY: flat-timing clock-report ir-maps analysis-selftest ir-selftest
 
 ## Netlist and estimated parasitics of a placed level
 
@@ -105,11 +105,13 @@ clock-report: $(flat_exports)
 	grep -q '^PASS' $$out/clock_tree.log || status=1; \
 	exit $$status
 
-## IR maps of both levels from their sign-off runs, into doc/img
+## IR drop of each tile copy and of the top at 1.25 times the virus power, hot spots and maps
+
+IR_IMAGES ?= doc/img
 
 ir-maps:
 	@python3 -c 'import matplotlib' 2>/dev/null || { echo "installing matplotlib for the maps"; python3 -m pip install --quiet matplotlib; }
-	python3 scripts/ir_maps.py --images doc/img --table $(ANALYSIS_DIR)/ir/ir_drop.txt
+	python3 scripts/ir_maps.py --cluster-layout $(CLUSTER_BUILD)/final --images $(IR_IMAGES) --table $(ANALYSIS_DIR)/ir/ir_drop.txt
 
 ## Bad inputs: each check must fail on them
 
@@ -120,16 +122,22 @@ define expect_failure
 endef
 
 ir_cases := tests/cases/ir_maps
+ir_case = python3 scripts/ir_maps.py --tile-run $(ir_cases)/$(1) --cluster-run $(ir_cases)/$(2) \
+	--cluster-layout $(ir_cases)/layout --images $(ANALYSIS_DIR)/cases/ir_$(2)_$(1)
 flat_case_inputs = $(call flat_inputs,SS) CORNER=SS MODE=func CLOCKS=$(FLAT_CLOCKS)
 
-analysis-selftest: $(flat_exports)
+ir-selftest:
 	@mkdir -p $(ANALYSIS_DIR)/cases
-	@python3 scripts/ir_maps.py --tile-run $(ir_cases)/good --cluster-run $(ir_cases)/good --images $(ANALYSIS_DIR)/cases/ir_good \
-		> $(ANALYSIS_DIR)/cases/ir_good.log 2>&1 || { echo "case ir_good failed but must pass"; exit 1; }
-	$(call expect_failure,ir_over,python3 scripts/ir_maps.py --tile-run $(ir_cases)/over --cluster-run $(ir_cases)/good --images $(ANALYSIS_DIR)/cases/ir_over)
-	$(call expect_failure,ir_no_vss,python3 scripts/ir_maps.py --tile-run $(ir_cases)/no_vss --cluster-run $(ir_cases)/good --images $(ANALYSIS_DIR)/cases/ir_no_vss)
-	$(call expect_failure,ir_bad_line,python3 scripts/ir_maps.py --tile-run $(ir_cases)/good --cluster-run $(ir_cases)/bad_line --images $(ANALYSIS_DIR)/cases/ir_bad_line)
-	$(call expect_failure,ir_no_figures,python3 scripts/ir_maps.py --tile-run $(ir_cases)/no_figures --cluster-run $(ir_cases)/good --images $(ANALYSIS_DIR)/cases/ir_no_figures)
+	@$(call ir_case,tile,cluster) > $(ANALYSIS_DIR)/cases/ir_good.log 2>&1 || { echo "case ir_good failed but must pass"; exit 1; }
+	@echo "case ir_good passed as it must"
+	$(call expect_failure,ir_over,$(call ir_case,tile,over))
+	$(call expect_failure,ir_no_vss,$(call ir_case,tile,no_vss))
+	$(call expect_failure,ir_bad_line,$(call ir_case,tile,bad_line))
+	$(call expect_failure,ir_no_copy,$(call ir_case,tile,no_copy))
+	$(call expect_failure,ir_no_figures,$(call ir_case,no_figures,cluster))
+
+analysis-selftest: ir-selftest $(flat_exports)
+	@mkdir -p $(ANALYSIS_DIR)/cases
 	$(call expect_failure,flat_missing_spef,$(flat_case_inputs) TILE_SPEF=$(ANALYSIS_DIR)/cases/absent.spef OUT=$(ANALYSIS_DIR)/cases/flat_missing_spef \
 		$(call flat_session,scripts/flat_timing.tcl))
 	$(call expect_failure,flat_one_net_spef,$(flat_case_inputs) TILE_SPEF=tests/cases/flat_timing/tile_one_net.spef OUT=$(ANALYSIS_DIR)/cases/flat_one_net_spef \
