@@ -1,8 +1,9 @@
 // Read-modify-write pipeline that adds each issued row into its scratchpad slot, and the core's port to it.
-// An op issued in cycle 5 reads its slot in cycles 6 to 8, adds in the lanes in cycles 9 and 10 and writes
-// in cycle 11. Ops on one slot issued two to four cycles apart see each other's sums through the forward
-// multiplexer ahead of the operand register, the newest first. With four lanes an op makes two passes,
-// low half then high half, and op_ready is low in the cycle of the second pass.
+// An op accepted in cycle 6 sends its slot to the scratchpad's address register in that cycle, has the read
+// data in cycle 8, adds in the lanes in cycles 9 and 10 and writes in cycle 11. Ops on one slot issued two to
+// four cycles apart see each other's sums through the forward multiplexer ahead of the operand register, the
+// newest first. With four lanes an op makes two passes, low half then high half, and op_ready is low in the
+// cycle of the second pass.
 module gsd_rmw #(
   parameter int LANES = 8
 ) (
@@ -133,6 +134,12 @@ module gsd_rmw #(
   logic               from_read;
   logic               busy_q;
 
+  // The accepted pass is cycle 6, so its slot goes to the scratchpad's address register at once
+  assign valid6 = pass_valid;
+  assign slot6 = pass_slot;
+  assign high6 = pass_high;
+  assign buffer6 = pass_buffer;
+
   // window compare in cycle 7 against the passes two, three and four cycles ahead, as one-hot selects
   assign hit2 = valid9 & (slot9 == slot7) & (high9 == high7);
   assign hit3 = valid10 & (slot10 == slot7) & (high10 == high7);
@@ -140,25 +147,21 @@ module gsd_rmw #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid6 <= 1'b0;
       valid7 <= 1'b0;
       valid8 <= 1'b0;
       valid9 <= 1'b0;
       valid10 <= 1'b0;
       valid11 <= 1'b0;
-      slot6 <= '0;
       slot7 <= '0;
       slot8 <= '0;
       slot9 <= '0;
       slot10 <= '0;
       slot11 <= '0;
-      high6 <= 1'b0;
       high7 <= 1'b0;
       high8 <= 1'b0;
       high9 <= 1'b0;
       high10 <= 1'b0;
       high11 <= 1'b0;
-      buffer6 <= '0;
       buffer7 <= '0;
       buffer8 <= '0;
       forward2 <= 1'b0;
@@ -167,36 +170,32 @@ module gsd_rmw #(
       from_read <= 1'b0;
       busy_q <= 1'b0;
     end else begin
-      valid6 <= pass_valid;
       valid7 <= valid6;
       valid8 <= valid7;
       valid9 <= valid8;
       valid10 <= valid9;
       valid11 <= valid10;
-      slot6 <= pass_slot;
       slot7 <= slot6;
       slot8 <= slot7;
       slot9 <= slot8;
       slot10 <= slot9;
       slot11 <= slot10;
-      high6 <= pass_high;
       high7 <= high6;
       high8 <= high7;
       high9 <= high8;
       high10 <= high9;
       high11 <= high10;
-      buffer6 <= pass_buffer;
       buffer7 <= buffer6;
       buffer8 <= buffer7;
       forward2 <= valid7 & hit2;
       forward3 <= valid7 & ~hit2 & hit3;
       forward4 <= valid7 & ~hit2 & ~hit3 & hit4;
       from_read <= valid7 & ~hit2 & ~hit3 & ~hit4;
-      busy_q <= pass_valid | valid6 | valid7 | valid8 | valid9 | valid10;
+      busy_q <= pass_valid | valid7 | valid8 | valid9 | valid10;
     end
   end
 
-  // The tracker entry is released as its op is accepted, which frees it six cycles before the write. The
+  // The tracker entry is released as its op is accepted, which frees it five cycles before the write. The
   // op carries its own slot and data from here, and busy keeps the tile from reading empty until the write.
   assign busy = busy_q;
   assign done_valid = accept;
@@ -346,7 +345,7 @@ module gsd_rmw #(
 
   // the fan-out never issues one slot in consecutive cycles, and the core port is used only while idle
   property no_consecutive_slot;
-    @(posedge clk) disable iff (!rst_n) accept && valid6 && !high6 |-> op_slot != slot6;
+    @(posedge clk) disable iff (!rst_n) accept && valid7 && !high7 |-> op_slot != slot7;
   endproperty
 
   property core_access_idle;
