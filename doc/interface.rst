@@ -408,13 +408,20 @@ these holds:
 
 Every accepted index retires exactly once. Retirement is reported by one
 cycle of ``coreT_done_valid`` with ``coreT_done_last`` equal to the index's
-last flag, in the order in which the indices were accepted, and only after
-the index's add has been written to the scratchpad. There is at most one
-retirement a cycle and no backpressure. The last flag has no other effect in
-the tile. ``RETIRE_COUNT`` counts the pulses.
+last flag, in the order in which the indices were accepted. There is at
+most one retirement a cycle and no backpressure. The last flag has no other
+effect in the tile. ``RETIRE_COUNT`` counts the pulses.
+
+An index retires once the tile has taken its add into the read-modify-write
+pipeline, before the add is written to the scratchpad. The write comes at
+most five cycles after the ``coreT_done_valid`` pulse (six at ``LANES`` =
+4). The core can rely on the scratchpad port instead. It stays closed until
+every retired add has been written (see Ordering of the two core-side
+ports), so a scratchpad read accepted after the last retirement returns the
+sum of every retired index.
 
 Without contention an index accepted in cycle a retires with
-``coreT_done_valid`` in cycle a + 20 + L, where L is the mesh round trip
+``coreT_done_valid`` in cycle a + 14 + L, where L is the mesh round trip
 outside the cluster (see the specification, section Tracker round trip).
 The interface guarantees order and exactly-once retirement, not a latency.
 
@@ -449,9 +456,12 @@ sees every index accepted before it, and no index sees a scratchpad access
 accepted after it.
 
 * ``coreT_spm_ready`` is low from the cycle after an index is accepted until
-  that index and every other index in the tile have retired. An index counts
-  as held from its acceptance, including the cycles it spends in the input
-  skid buffer and decode stage, until its ``coreT_done_valid`` pulse.
+  that index and every other index in the tile have retired and their adds
+  have been written. An index counts as held from its acceptance, including
+  the cycles it spends in the input skid buffer and decode stage, until its
+  ``coreT_done_valid`` pulse, and its add is written at most five cycles
+  after that pulse (six at ``LANES`` = 4). A tile that holds no index and
+  has written every add is *idle*.
 * ``coreT_idx_ready`` is low from the cycle after a scratchpad access is
   accepted until the access has completed, that is until a write has been
   stored or a read has returned its data.
@@ -472,9 +482,13 @@ accepted after it.
   cycle c + 1. A core that wants the full index rate must not hold a
   scratchpad request during its stream.
 
-After the last ``coreT_done_valid`` of a stream the scratchpad port becomes
-ready again within ``READY_RETURN_MAX`` cycles. A read of
-a slot then returns the sum of every index retired before it.
+If the last ``coreT_done_valid`` pulse of a stream is in cycle d, the
+scratchpad port is ready again in cycle d + 7 if ``coreT_spm_valid`` is high
+from cycle d + 4 or earlier, and in cycle d + 8 otherwise, so within
+``READY_RETURN_MAX`` cycles. At ``LANES`` = 4 each comes one cycle later,
+and the second case takes ``READY_RETURN_MAX`` + 1 cycles. A read accepted
+then returns the sum of every index retired before it, and a write accepted
+then is applied after every retired add.
 
 Credit channels
 ---------------
@@ -549,8 +563,9 @@ Meeting of requests on one address or resource
    * - two or more indices on one row while its entry waits for the response
      - They coalesce. One request flit is sent, and the row is added into the
        slot of every waiting index. The entry stops matching in the cycle its
-       response is in the tile's response register, and an index looked up
-       from that cycle on allocates an entry and sends a new request. So a
+       response is in the tile's response register, and is free for another
+       row from the next cycle. An index looked up from that cycle on
+       allocates an entry and sends a new request. So a
        row is requested between once and once per index, depending on
        timing. The table in memory must not
        change during a run, or which version an index adds is free.
@@ -565,10 +580,18 @@ Meeting of requests on one address or resource
    * - an index and a scratchpad access accepted in the same cycle
      - The scratchpad access is ordered first (see Ordering of the two
        core-side ports).
+   * - a scratchpad access offered while adds of retired indices are still
+       being written
+     - The port stays closed until the last add is written. A read accepted
+       then returns the slot with every retired add in it, and a written word
+       replaces the slot's word after those adds.
    * - a ``CTRL`` write while the tile is not empty
      - Refused. ``CTRL`` is unchanged and tile ``STATUS[1]`` is set. The
-       tile is empty when its tracker, response buffer, RMW pipeline and
-       index skid buffer are all empty. Because the write crosses from
+       tile is empty when it is idle (see Ordering of the two core-side
+       ports), so a write is refused until every retired add has been
+       written, too. If nothing else arrives, the tile is empty from the 6th
+       cycle after the last ``coreT_done_valid`` pulse (the 7th at ``LANES``
+       = 4). Because the write crosses from
        ``cfg_clk``, its outcome is defined only if the tile is empty, or
        busy, for the whole register transfer. Otherwise either outcome can
        occur, and ``CTRL`` and ``STATUS[1]`` show which.
@@ -587,11 +610,11 @@ Meeting of requests on one address or resource
        receive-buffer and response-buffer credits are returned, tile
        ``STATUS[0]`` is set and ``STALE_COUNT`` increments. An entry is
        waiting from its request until its response is in the tile's
-       response register, so a repeat that arrives while the first copy is
-       being fanned out is dropped.
-       A repeated response that arrives after its entry has been allocated
-       again cannot be told apart from the new row, which is why the mesh
-       must deliver exactly once.
+       response register, and is free from the next cycle. A repeat that
+       arrives later is dropped unless a miss has allocated the entry again
+       in the meantime. A repeated response that arrives after its entry has
+       been allocated again cannot be told apart from the new row, which is
+       why the mesh must deliver exactly once.
    * - requests from several tiles for the mesh ports
      - Any tile's request can leave by any port with a credit. Tiles are
        served round robin. A tile's request at the head of its queue is
@@ -820,7 +843,9 @@ unmapped.
    * - 0x24
      - ``OCCUPANCY``
      - RO
-     - [5:0] tracker entries in use (0 to 32)
+     - [5:0] tracker entries in use (0 to 32); an entry is free from its
+       index's retirement, so the register can read 0 while the last
+       retired adds are still being written
 
 A counter read while traffic runs gives its value at some cycle of the
 transfer. In a quiet tile, ``REQUEST_COUNT`` = ``RESPONSE_COUNT`` −
@@ -885,8 +910,9 @@ The minimum lengths are derived in the specification, section Resets.
      - unchanged
      - all set to their reset values
    * - scratchpad contents
-     - not defined after the reset
-     - unchanged
+     - not defined after the reset, including the adds of indices that
+       retired just before it
+     - unchanged; every add of a retired index is written
      - not defined after the reset
 
 When ``rst_n`` rises, the cluster leaves reset within ``RST_EXIT_MAX``

@@ -13,14 +13,18 @@ the 8x4 request arbiter and the register port.
 The RTL is frozen at commit e00bf5d. A later change needs a reason from a
 report, a review or a failing test, and is named with it in the run records.
 The outline of the top (564.948 × 327.780 µm) and the tile's side (129.06 µm)
-are fixed with it (section Floorplan).
+are fixed with it (section Floorplan). Commits 5933b16 and 0caa0b1 are such
+changes. They free a tracker entry and a coalescer entry earlier, because
+sign-off run 087 missed the half-duplicate goal (section Throughput), and
+they touch only the tile's RTL.
 
 What is seen at the ports and registers, with every format, credit count and
 ordering rule, is defined in the interface document. This document explains
 how the design meets it and derives the main sizes and margins. Cell counts
 are those of the first synthesis unless a commit is named. The floorplan
 figures are those of the placed tile and the top (runs 004, 012, 013 and
-049).
+049). Every layout and sign-off figure in this document comes from runs made
+before commits 5933b16 and 0caa0b1.
 
 Function and data flow
 ----------------------
@@ -48,12 +52,17 @@ An index goes through the tile and the top as follows.
    (row << 5)``, an 8-bit tag (tile and entry) and the number of the port.
 4. The mesh returns the 256-bit row on the same port, with the tag, in any
    order. The top's crossbar steers it by the tag to its tile.
-5. The tile keeps the row in its response buffer, and the fan-out unit walks
-   the entry's waiters, one a cycle. Each waiter becomes one read-modify-write
-   of its slot: scratchpad read, add in the lanes over two cycles, write.
-6. When the write is done the tracker entry is marked done. The tracker
-   retires entries in index order and reports each retirement to the core
-   with ``coreT_done_valid``.
+5. The tile keeps the row in its response buffer, together with the entry's
+   waiter mask, and the coalescer entry is free again. The fan-out unit walks
+   the waiters, one a cycle. Each waiter becomes one read-modify-write of its
+   slot: scratchpad read, add in the lanes over two cycles, write.
+6. When the RMW unit takes a waiter's operation, the tracker entry is marked
+   done. The operation carries its own slot and row from there and is
+   written six cycles later. The tracker retires entries in index order and
+   reports each retirement to the core with ``coreT_done_valid``, so an index
+   retires before its add is in the scratchpad. The scratchpad port and the
+   format register therefore wait until the RMW unit has written its last add
+   (section Core-side ports).
 
 Once an entry's response has arrived it stops matching, so a later index for
 the same row allocates again. A response whose entry is not waiting is
@@ -85,9 +94,10 @@ the peak would be 140.8 GB/s, which is why ``LANES`` stays at 8.
 The testbench measures three figures. The expected figures come from the
 cycle model of the request and response paths (``model/xbar_model.py``,
 three seeds of 20,000 cycles with the first 3,000 left out, mesh 6 + 0 to 5
-cycles), run with the stage timing of the RTL on commit 35e6052 (settings
-``front`` = 2, ``front_extra`` = 0, ``rmw`` = 8). The table gives them
-beside the testbench's figures on that commit.
+cycles), run with the stage timing of the RTL on commit 0caa0b1 (settings
+``front`` = 2, ``front_extra`` = 0, ``rmw`` = 2, ``bank_release`` =
+``"arrival"``). The table gives them beside the testbench's figures on that
+commit, from the sign-off seeds in the simulator that sign-off uses.
 
 .. list-table:: Throughput runs
    :header-rows: 1
@@ -97,7 +107,7 @@ beside the testbench's figures on that commit.
      - traffic
      - goal
      - cycle model
-     - testbench, 35e6052
+     - testbench, commit 0caa0b1
    * - workload (power virus)
      - all tiles offered an index every cycle, each row used by eight
        consecutive indices, random slots, random finite data in a narrow
@@ -105,26 +115,26 @@ beside the testbench's figures on that commit.
        quarter of its bandwidth
      - ``FIGURE throughput_gbps`` at least 280 (locked)
      - 281.6 GB/s
-     - 281.44 GB/s
+     - 281.42 GB/s
    * - half duplicate
      - each row used by exactly two consecutive indices, responses on their
        requests' ports; four requests a cycle, so every mesh port is busy
        every cycle
-     - ``FIGURE half_duplicate_gbps`` at least 280 (project goal, not met,
-       see below)
-     - 271.6 GB/s
-     - 271.14 GB/s
+     - ``FIGURE half_duplicate_gbps`` at least 280 (project goal)
+     - 280.3 GB/s
+     - 280.91 GB/s
    * - random-port stress
      - as the half-duplicate run, but the mesh returns each response on a
        random port
      - none
-     - 247.8 GB/s
-     - 247.02 GB/s
+     - 257.1 GB/s
+     - 256.63 GB/s
 
-The model's three seeds lie within 0.3 GB/s of each other, and the
-testbench lands within 0.8 GB/s of the model. We therefore expect the
-workload run above 280, the half-duplicate run between 267 and 276 GB/s and
-the random-port run between 244 and 252 GB/s, the model's figures with
+The model's three seeds lie within 0.6 GB/s of each other at half
+duplicates and within 1.5 GB/s with random ports, and the testbench lands
+within 0.7 GB/s of the model. We therefore expect the workload run above
+280, the half-duplicate run between 276 GB/s and the peak of 281.6 GB/s and
+the random-port run between 253 and 261 GB/s, the model's figures with
 about 1.5% either way.
 
 A figure is 32 bytes times the retirements of all tiles inside the
@@ -135,35 +145,91 @@ drain are left out. It must be at least 1,000 cycles long, and the workload
 run's 2,560 indices a tile give about 2,050. The testbench prints the
 window's start and end with the figure.
 
-The half-duplicate goal cannot be met with the 32-entry tracker that the
-requirements fix, because every index holds its entry for 18 + L cycles
-(section Tracker round trip). A tile that retires r indices a cycle holds
-r × T entries on average, where T is the time an entry is held.
+The half-duplicate goal
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off run 087 measured 271.14 GB/s at half duplicates, below the goal,
+while the workload run kept 281.44 GB/s. The limit was the tracker. A tile
+that retires r indices a cycle holds r × T entries on average, where T is
+the time an entry is held.
 
 * At 280 GB/s, r = 280 / 281.6 = 0.994, so T must stay below 32 / 0.994 =
   32.2 cycles on average.
-* Without contention T = 18 + L, which is 26.5 cycles at the testbench's
-  mean L of 8.5 and 29 for its slowest response (L = 11).
-* The testbench's 271.14 GB/s is r = 0.963. The tracker is then full, so
-  T = 32 / 0.963 = 33.2 cycles on average, about 7 cycles above the
-  uncontended 26.5.
+* An entry was then held 18 + L cycles without contention, which is 26.5
+  cycles at the testbench's mean L of 8.5 and 29 for its slowest response
+  (L = 11).
+* The measured 271.14 GB/s is r = 0.963. The tracker was full, so T = 32 /
+  0.963 = 33.2 cycles on average, about 7 cycles above the uncontended 26.5.
 
 The 7 cycles are queueing. At half duplicates every mesh port is busy every
 cycle, so responses wait in the receive buffers, for the tile's response
 credits and behind the other waiter of their row in the fan-out. Entries
-retire in order, so an entry is free only once every older entry is done,
-and each entry waits for the slowest response in flight rather than its own.
-With 7 cycles of queueing, 280 GB/s would need 0.994 × 33.2 = 33 entries,
-and more because the queues grow with the rate. The model reaches the goal
-with 38 entries (280.2 GB/s, and 279.2 at 36).
+retire in order, so each entry waits for the slowest response in flight
+rather than its own. In the model each cycle of hold cost about 2 to 3 GB/s
+(276.9 GB/s at 16 + L, 274.9 at 17 + L and 271.6 at 18 + L), and the model
+reached the goal only with 38 entries. The two cycles that the band takes
+(sections Response crossbar and Request arbiter) cannot be saved, and the
+tracker keeps the 32 entries of the requirements, so the hold had to be cut
+inside the tile. Two changes did that.
 
-Each cycle of hold costs the half-duplicate run about 2 to 3 GB/s in the
-model: 276.9 GB/s at 16 + L (the top before commit 35e6052), 274.9 at 17 + L
-(the centre allocator alone) and 271.6 at 18 + L. The two cycles that the
-band now takes (sections Response crossbar and Request arbiter) cannot be
-saved elsewhere, so the tracker keeps the 32 entries of the requirements and
-the half-duplicate run stays about 3% below its goal. The workload run needs
-only one request per eight indices and keeps 281.44 GB/s.
+The first (commit 5933b16) marks a tracker entry done when the RMW unit takes
+its operation instead of when the add is written. From that cycle the
+operation carries its own slot and row, so the entry holds nothing that the
+add still needs. The entry is now held 12 + L cycles (section Tracker round
+trip). The tile's empty condition already contained the RMW unit's busy
+flag, so the scratchpad port and the format register still wait for the last
+write (section Core-side ports). The cycle model predicted 280.1 GB/s at half
+duplicates, and the testbench measured 277.90 GB/s.
+
+In the testbench's steady-state window tile 0 then lost 22 of 2,061 cycles
+at the lookup, 16 of them to a full coalescer bank and 6 to a full tracker.
+A coalescer entry was held from its miss until one cycle after the last
+waiter of its row had issued, although it stops matching and hands its
+waiter mask to the response buffer when its response is taken. The second
+change (commit 0caa0b1) frees it in that cycle (section Coalescer). The model
+predicted little from it, 280.3 GB/s, because its banks are picked at random
+and stall about a quarter as often as the testbench's (0.19% of cycles
+against 0.78% for tile 0). The testbench measures 280.91 GB/s.
+
+.. list-table:: Half-duplicate changes (GB/s)
+   :header-rows: 1
+   :widths: 40 10 10 10 10 10 10
+
+   * - tile
+     - model, workload
+     - model, half duplicate
+     - model, random port
+     - testbench, workload
+     - testbench, half duplicate
+     - testbench, random port
+   * - entry done at the write, coalescer entry freed after its last waiter
+       (hold 18 + L, model ``rmw`` = 8)
+     - 281.6
+     - 271.6
+     - 247.8
+     - 281.44
+     - 271.14
+     - 247.02
+   * - entry done when the RMW unit takes the operation, commit 5933b16
+       (hold 12 + L, ``rmw`` = 2)
+     - 281.6
+     - 280.1
+     - 257.1
+     - 281.42
+     - 277.90
+     - 254.40
+   * - coalescer entry also freed when its response is taken, commit
+       0caa0b1 (``bank_release`` = ``"arrival"``)
+     - 281.6
+     - 280.3
+     - 257.1
+     - 281.42
+     - 280.91
+     - 256.63
+
+The half-duplicate run now passes its goal by 0.3%. It has no margin for a
+slower mesh, though, because the model gives 279.7 GB/s when the slowest
+response takes one cycle more (section Tracker round trip).
 
 The top alone is not the limit. With a tile that never limits, the model
 gives 281.6 GB/s at half duplicates and 275.2 with random ports. That needs
@@ -307,6 +373,14 @@ a synthesis of commit 35e6052, tiles as black boxes).
      - unchanged
      - 2,800
 
+Commits 5933b16 and 0caa0b1 take 104 registers out of the tile: the RMW
+unit's entry and last-flag stages, the response buffer's coalescer-entry
+fields and release register, and the coalescer's second state bit. A
+synthesis of commit 0caa0b1 gives 58,752 cells, 16,902 of them registers, on
+9,169 µm², against 58,443 cells, 17,006 registers and 9,184 µm² for commit
+9d26282 just before. The area falls by 0.2%, and the cell count rises by
+309, mostly in the fan-out and the lanes, whose logic did not change.
+
 ``LANES`` stays at 8. Only 8 lanes reach the throughput goal (4 lanes give
 140.8 GB/s), and the requirements let an off estimate correct the planned
 size rather than the function. Both levels stay under their locked cell
@@ -373,10 +447,9 @@ mesh round trip outside the cluster: the number of cycles from the cycle a
 request flit is valid at ``meshP_req_flit`` to the cycle its response is
 valid at ``meshP_rsp_valid``.
 
-The timing below was measured on the tile's RTL in its unit bench, with the
-real RMW unit, and joined to the top's request and response paths of commit
-35e6052. Cycle a is the cycle in which the index is accepted at the tile's
-core pins.
+The timing below was measured in a simulation of the cluster's RTL on
+commit 0caa0b1, with one index and a mesh that answers after a fixed L.
+Cycle a is the cycle in which the index is accepted at the tile's core pins.
 
 .. list-table:: Life of an index without contention
    :header-rows: 1
@@ -401,41 +474,59 @@ core pins.
    * - p = a + 10 + L
      - ``rsp_valid`` at the tile pin (receive register, match, band bus,
        tap register)
+   * - p + 1
+     - tile response register, waiter mask copied into the response buffer
+       (the coalescer entry is free from p + 2)
+   * - p + 2
+     - fan-out select
    * - p + 3
-     - operation at the RMW unit (tile response register, fan-out select)
+     - operation taken by the RMW unit from the fan-out's op register,
+       tracker entry marked done (it retires in the same cycle if it is the
+       oldest)
+   * - p + 4
+     - ``coreT_done_valid`` at the pin, entry free for the next lookup, RMW
+       unit busy from this cycle
    * - p + 9
-     - write reported done, and the entry retires in the same cycle if it is
-       the oldest
+     - scratchpad write, the last cycle in which the RMW unit is busy
    * - p + 10
-     - ``coreT_done_valid`` at the pin, entry free for the next lookup
+     - tile empty if it holds nothing else
 
-So an index retires 20 + L cycles after its acceptance, and its tracker
-entry is held 18 + L cycles, from a + 2 to p + 10. The first two cycles
+So an index retires 14 + L cycles after its acceptance, and its tracker
+entry is held 12 + L cycles, from a + 2 to p + 4. The first two cycles
 (input register, decode into the lookup register) hold no entry. The plan
 allowed 21 + L from acceptance. The tile itself loses no cycle: the request
-leaves the lookup register directly, and the write marks its entry done and
-retires it in the same cycle. The top takes one cycle for the registered
-request match and one for the response match at the centre, because neither
-match can reach both ends of the band in one cycle (sections Response
-crossbar and Request arbiter). Before commit 35e6052 the entry was held
-16 + L cycles.
+leaves the lookup register directly, and the operation marks its entry done
+and retires it in the cycle the RMW unit takes it. The top takes one cycle
+for the registered request match and one for the response match at the
+centre, because neither match can reach both ends of the band in one cycle
+(sections Response crossbar and Request arbiter). The add is written five
+cycles after the retirement is seen at the pin. Until commit 5933b16 the
+write marked the entry done, and the entry was held 18 + L cycles (16 + L
+before commit 35e6052).
 
-One index a cycle therefore needs 18 + L ≤ 32 for the slowest response,
-that is L ≤ 14 without contention. In the cycle model with the RTL's timing
-the workload run, whose mesh is at a quarter load, keeps 281.2 GB/s or more
-up to L = 13 (mesh 6 + 0 to 7) and falls to 279.1 GB/s at L = 14 and 272.6
-at 16. So the testbench's mesh (6 + 0 to 5, L ≤ 11) and the bound given to
-the chip in the integration notes (L ≤ 11) leave two cycles for the
-queueing of a busy mesh. The half-duplicate run needs more than that
-(section Throughput).
+One index a cycle therefore needs 12 + L ≤ 32 for the slowest response,
+that is L ≤ 20 without contention. The figures below come from ``python3
+model/xbar_model.py --latency``, which runs the cycle model with the RTL's
+timing at a mesh round trip of 6 plus a random 0 to n cycles, and at fixed
+round trips. The workload run, whose mesh is at a quarter load, keeps 281.3
+GB/s or more up to L = 19 (mesh 6 + 0 to 13), gives 280.1 GB/s at L = 20
+and falls to 277.9 at L = 21 and 274.9 at 22. The half-duplicate run is the
+tighter one, because its mesh is busy in every cycle and responses queue.
+It gives 280.3 GB/s with the testbench's mesh (6 + 0 to 5, L ≤ 11), 279.7 at
+L ≤ 12, 276.7 at L ≤ 14 and 271.7 at L ≤ 16. So the bound given to the chip
+in the integration notes stays at L ≤ 11, which the half-duplicate goal now
+sets. The locked workload goal holds up to L = 20.
 
-Above the bound, with a fixed L, a tile runs at 32 / (18 + L) indices a
-cycle, and the cluster gives 281.6 × 32 / (18 + L) GB/s. At the testbench's
-long-latency L of 20 that is 237.1 GB/s, and at L = 43 it is 147.7 GB/s. The
-cycle model gives the same two figures, and the testbench's long-latency run
-measures 237.10 GB/s on commit 35e6052. It checks its figure against this
-formula, with the lifetime of a lone index that it measures itself (20
-cycles plus L from acceptance to retirement).
+Above the bound, with a fixed L, a tile runs at 32 / (12 + L) indices a
+cycle, and the cluster gives 281.6 × 32 / (12 + L) GB/s. The cycle model
+gives 250.2 GB/s at L = 24 (250.3 by the formula), 214.5 at L = 30 (214.6)
+and 163.8 at L = 43 (163.8). At the bound itself the formula gives the peak,
+and the model a little less (277.0 GB/s at L = 20), because a tracker that
+is exactly large enough leaves no room for a lost cycle. The testbench's
+long-latency run, with L fixed at 20, measures 276.92 GB/s on commit
+0caa0b1. It checks its figure against the formula within 3%, with the
+lifetime of a lone index that it measures itself (14 cycles plus L from
+acceptance to retirement).
 
 Credits
 -------
@@ -503,32 +594,36 @@ Coalescer
 ---------
 
 The coalescer has 4 banks of 8 entries. Each entry holds the row (32 bits),
-the waiter mask (32 bits, one per tracker entry) and one of three states.
+the waiter mask (32 bits, one per tracker entry) and one of two states.
 
 * Free: available for allocation.
-* Pending: allocated by a miss, request sent, matches lookups.
-* Filled: its response is in the tile. The entry stopped matching in the
-  cycle the response was in the tile's response register, and its waiter
-  mask was copied into the response buffer at the end of that cycle. An
-  index looked up in that same cycle misses, allocates a new entry and
-  fetches the row again, so a waiter is never lost.
+* Waiting: allocated by a miss, request sent, matches lookups.
+
+An entry stops matching in the cycle its response is in the tile's response
+register. At the end of that cycle its waiter mask is copied into a
+response-buffer entry, which keeps it with the row, and the coalescer entry
+becomes Free. A miss in its bank can allocate it again from the next cycle.
+An index looked up in the response-register cycle misses, allocates another
+entry and fetches the row again, so a waiter is never lost. Before commit
+0caa0b1 the entry stayed allocated until one cycle after the last waiter of
+its row had issued, which held bank entries for no purpose (section
+Throughput).
 
 A response-buffer entry is freed in the cycle after its last waiter issues
-its add, and its ``rsp_credit`` pulse leaves the tile in that cycle. The
-coalescer entry is freed one cycle later still and stays Filled until then,
-so a repeat of the response is still dropped. A miss is accepted only while
-the tile holds a request credit, because the request leaves in the cycle
-after the lookup, and otherwise the index port is held off. A hit needs no
-credit.
+its add, and its ``rsp_credit`` pulse leaves the tile in that cycle. A miss
+is accepted only while the tile holds a request credit, because the request
+leaves in the cycle after the lookup, and otherwise the index port is held
+off. A hit needs no credit.
 
-A response is taken only by a Pending entry. One whose entry is Free or
-Filled is stale and is dropped, which also catches a repeat that arrives
-while the first copy is being fanned out. The check reads the state before
-the same cycle's allocation, so a stale tag that meets the allocation of its
-own entry is dropped. The stale drop is a fault detector, not a guarantee.
-The tag cannot tell two requests of one entry apart, so a repeat that is
-still inside the cluster when its entry is allocated again is taken as the
-new row. That is why exactly-once delivery is an assumption on the mesh, and
+A response is taken only by a Waiting entry. One whose entry is Free is
+stale and is dropped. The check reads the state before the same cycle's
+allocation, so a stale tag that meets the allocation of its own entry is
+dropped. The stale drop is a fault detector, not a guarantee. The tag cannot
+tell two requests of one entry apart, so a repeat that is still inside the
+cluster when its entry is allocated again is taken as the new row. Since the
+entry is Free from the cycle after its first response is taken, a repeat is
+dropped only if it arrives before a miss allocates the entry again. That is
+why exactly-once delivery is an assumption on the mesh, and
 why the core reset outlasts the mesh's worst in-flight time.
 
 The bank is the XOR fold of the row's sixteen 2-bit groups::
@@ -555,11 +650,13 @@ can set a bit that the fan-out will not see, and no waiter is left behind
 to stall retirement. The testbench sweeps an index for R over the cycles
 around the response's arrival.
 
-At half duplicates an entry is held from its allocation in a + 2 until two
-cycles after its second waiter issues in p + 3, about 13 + L cycles, 24 at L
-= 11. A tile allocates one every two cycles, so about 12 of 32 entries are in
-use, three a bank on average. A full bank is rare, and it stalls only the
-index port.
+An entry is held from its allocation in a + 2 to the response-register
+cycle p + 1 (section Tracker round trip), about 10 + L cycles, 21 at L = 11,
+against 13 + L before commit 0caa0b1. At half duplicates a tile allocates one
+every two cycles, so about 10 of 32 entries are in use, two or three a bank
+on average. The banks follow the rows, so a burst of misses can still fill
+one bank, and a full bank stalls the index port. Before the change tile 0 of
+the half-duplicate run lost 16 of 2,061 steady-state cycles that way.
 
 Tracker
 -------
@@ -567,13 +664,20 @@ Tracker
 The tracker is a ring of 32 entries, allocated in acceptance order. An entry
 holds the slot, the last flag and a done bit. It needs no coalescer entry
 number, because the waiter mask that travels with the response already names
-the tracker entries that wait for it. The RMW unit reports each completed
-write with the entry number, and the tracker sets the done bit. The retire
+the tracker entries that wait for it. The RMW unit reports the entry number
+of each operation in the cycle it takes it, and the tracker sets the done
+bit. The operation carries its own slot and row from there, so the entry is
+no longer needed for the add, which is written six cycles later. The retire
 pointer moves over done entries, one a cycle, and each step gives one
-``coreT_done_valid`` pulse with the entry's last flag. An entry whose write
-is reported while it is the oldest retires in that same cycle, and the
-lookup can take it again in the next. ``OCCUPANCY`` is the number of entries
-in use.
+``coreT_done_valid`` pulse with the entry's last flag. An entry whose
+operation is taken while it is the oldest retires in that same cycle, and
+the lookup can take it again in the next.
+
+``OCCUPANCY`` is the number of entries in use. It can read 0 while the last
+retired adds are still in the RMW unit, for up to six cycles (seven at
+``LANES`` = 4). A rule that
+needs the adds to be in the scratchpad must wait for an empty tile, not for
+an empty tracker (section Core-side ports).
 
 Fan-out
 -------
@@ -618,15 +722,41 @@ has accepted stays open, and the other closed, while the core keeps that
 port's valid high. A scratchpad valid that is held without being accepted
 closes the index port, so that the tile drains and the access can be taken.
 
-The scratchpad port opens only when no index is anywhere in the tile: input
-register, skid buffer, lookup register, tracker, response buffer or RMW
-unit. The index port stays closed for 3 cycles after a scratchpad
-acceptance, until a read has returned its data in the 4th. A read accepted
-in cycle c returns its data in c + 4 (``SPM_READ_LATENCY``): input register,
-two cycles in the RMW unit's read path, output register. After the tile's
-own ``rst_n`` rises, both readies are first high in its 3rd cycle, and the
-scratchpad port is ready again within 3 cycles of the last
-``coreT_done_valid`` pulse, inside the interface's bounds of 8.
+The scratchpad port opens only on an empty tile. The tile is empty when its
+input register, skid buffer and lookup register hold no index, the tracker
+and the response buffer are empty, and the RMW unit is not busy. The RMW
+unit's busy flag is high from the cycle after it takes an operation through
+the cycle of that operation's write (p + 4 to p + 9 in section Tracker round
+trip). An index retires in the cycle its operation is taken, so in the
+cycles between the last retirement and the last write only the busy flag
+keeps the tile from reading empty. Every rule that waits for an empty tile
+therefore waits for the RMW unit as well as for the tracker:
+
+* the scratchpad port's ready, so a read accepted after the last retirement
+  returns the sum of every retired index, and a write is ordered after every
+  retired add;
+* the format write to ``CTRL[0]``, which is applied only on an empty tile
+  and refused otherwise (section Arithmetic);
+* the idle pattern above, in which both readies alternate, and with it the
+  acceptance of an index and a scratchpad access in one cycle.
+
+The tile has no status bit for an empty tile. ``OCCUPANCY`` counts tracker
+entries only and reads 0 from the last retirement on (section Tracker).
+
+The index port stays closed for 3 cycles after a scratchpad acceptance,
+until a read has returned its data in the 4th. A read accepted in cycle c
+returns its data in c + 4 (``SPM_READ_LATENCY``): input register, two cycles
+in the RMW unit's read path, output register. After the tile's own ``rst_n``
+rises, both readies are first high in its 3rd cycle.
+
+At ``LANES`` = 8 the tile is empty from the 6th cycle after the last
+``coreT_done_valid`` pulse. The scratchpad port's ready is high in the 7th
+cycle after the pulse if ``coreT_spm_valid`` is high by the 4th, and in the
+8th otherwise, which meets the interface's ``READY_RETURN_MAX`` of 8 with no
+cycle to spare (within 3 before commit 5933b16). At ``LANES`` = 4 the second
+pass writes a cycle later, and the ready comes in the 8th or the 9th cycle.
+Counted from the cycle in which the busy flag falls, the ready follows within
+2 cycles in both builds.
 
 Read-modify-write and the window
 --------------------------------
@@ -683,14 +813,15 @@ same operands with the d = 2 sum taken from the sum register into the first
 add stage one cycle later, which gives the same results.
 
 A core scratchpad access uses the same read and write ports. It is accepted
-only when no index is held in the tile, so it never meets an RMW operation.
+only on an empty tile, which includes the RMW unit's busy flag, so it never
+meets an RMW operation, not even one whose index has already retired.
 
 ``LANES`` = 4 is also built. Each operation then makes two passes through
-four lanes, the low 128 bits and then the high 128 bits one cycle apart,
-the RMW unit refuses a new operation in the cycle after it accepts one, and
-the done report comes with the second pass's write. The tile then reduces
-half a segment a cycle. Other values of ``LANES`` are refused by an
-assertion.
+four lanes, the low 128 bits and then the high 128 bits one cycle apart, and
+the RMW unit refuses a new operation in the cycle after it accepts one. The
+tracker entry is marked done when the first pass is taken, and the busy
+flag covers the second pass up to its write. The tile then reduces half a
+segment a cycle. Other values of ``LANES`` are refused by an assertion.
 
 The scratchpad has a clock gate on every 64-bit word of every row, 128 in
 all, each enabled by a write to that row with the word's mask bit, and one
@@ -704,7 +835,9 @@ addend registers and on the register of the written sum. Every gate is a
 
 The format bit is registered once in the RMW unit, and the adds use the
 value of their cycles 10 and 11. It cannot change under an operation,
-because ``CTRL`` changes only on an empty tile.
+because ``CTRL`` changes only on an empty tile, and the tile is not empty
+until the RMW unit has written its last add, even when every index has
+retired.
 
 Arithmetic
 ----------
@@ -714,9 +847,13 @@ nearest even. Subnormal inputs and results are flushed to signed zero and any
 NaN gives the canonical quiet NaN (0x7FC0_0000, BF16 0x7FC0). The format is
 set per tile by ``CTRL[0]``. A format write is applied only when the tile is
 empty and is otherwise refused, with ``CTRL`` unchanged and ``STATUS[1]``
-set. Refusing rather than holding the write keeps the register port from
-waiting on traffic that the core controls. The full rules and examples are in
-the interface document, section Format and arithmetic rules.
+set. The tile is empty only once the RMW unit has written its last add, so
+a write that reaches the tile's register up to five cycles after the last
+``coreT_done_valid`` pulse (six at ``LANES`` = 4) is refused too (section
+Core-side ports). Refusing rather than holding the write keeps the register
+port from waiting on traffic that the core controls. The full rules and
+examples are in the interface document, section Format and arithmetic
+rules.
 
 FP32 addition is not associative, so the order of adds into a slot is free
 and the testbench checks finite data against an error bound instead of one
@@ -1252,16 +1389,21 @@ The minimum length follows from three parts.
 
 So ``RST_N_MIN`` = 256 + 12 + 4 = 272 cycles (247 ns). Indices accepted
 before the reset never retire, the tracker pointers restart at 0, and the
-core restarts its own count of outstanding indices. After the release the
-logic of the tiles and the top leaves reset within 3 cycles and the ready outputs rise within
-``RST_EXIT_MAX`` = 8 cycles. A transfer offered in the first cycle after the
-release waits for its ready and then proceeds normally.
+core restarts its own count of outstanding indices. The RMW unit's pipeline
+is cleared with the rest, so an index that retired up to five cycles before
+the fall can lose its add (six at ``LANES`` = 4). That is allowed, because
+the scratchpad contents are not defined after a core reset. After the
+release the logic of the tiles and the top leaves reset within 3 cycles and
+the ready outputs rise within ``RST_EXIT_MAX`` = 8 cycles. A transfer
+offered in the first cycle after the release waits for its ready and then
+proceeds normally.
 
 Cfg reset alone
 ~~~~~~~~~~~~~~~
 
 ``cfg_rst_n`` resets the register port: its ``cfg_clk`` side, and the
-``clk`` side of the handshake. It does not touch the registers. The ``clk``
+``clk`` side of the handshake. It does not touch the registers or the
+tiles, so every add whose index has retired is still written. The ``clk``
 side is reset from ``cfg_rst_n`` synchronized into ``clk`` in both assertion
 and release. If the raw asynchronous reset cleared the ``clk``-side flops
 (which reset synchronously), the acknowledge flop could take it one edge
@@ -1398,15 +1540,18 @@ check ownership, data (each index added exactly once), order (retirement in
 index order) and deadlock, at the smallest size at which requests collide.
 The rules they had to settle are stated in this document: the coalescer
 entry states and the stale check, the request credit needed by a miss, the
-freeing of an entry with its last waiter and a hit that meets its entry's
-response (section Coalescer), the forwarding source at each distance
+freeing of an entry when its response is taken and a hit that meets its
+entry's response (section Coalescer), the retirement of an index before its
+add is written and the empty tile that waits for the RMW unit (sections
+Tracker and Core-side ports), the forwarding source at each distance
 (section Read-modify-write and the window), and the core reset that
 outlasts the mesh (section Resets). A variant of each model that drops one
 of these rules (the reset outlasting the mesh, a repeat reaching the check
-first, the distance-four compare, the issue rule) must give a
-counterexample, and each counterexample is a testbench case. The results,
-and what the models leave out, are recorded in the document Protocol
-models. The design review table lists the test for every finding.
+first, the RMW unit's busy flag in the empty tile, the distance-four
+compare, the issue rule) must give a counterexample, and each counterexample
+is a testbench case. The results, and what the models leave out, are
+recorded in the document Protocol models. The design review table lists the
+test for every finding.
 
 The top-level testbench is self-checking and written from this document and
 the interface document by a different author than the RTL's. Its mesh model
@@ -1414,12 +1559,21 @@ answers each request once, on its request's port, after 6 cycles plus a
 random spread of 0 to 5 cycles, and keeps distant responses travelling
 through a core reset so that the discard rule is exercised.
 
-Sign-off's mutants check passes at both levels and names the mutants that
-survive its draw. One (``u_tracker.retire`` stuck at 1 in the tile's
-``retire_last``) raised ``coreT_done_last`` while ``coreT_done_valid`` was low.
-The interface now gives ``coreT_done_last`` as low in every such cycle while
-``rst_n`` is high, the RTL already behaves so, and the testbench checks it. We
-take the others to be equivalent, for the reasons below.
+Sign-off's mutants check passed at both levels on the RTL before commit
+5933b16 and named the mutants that survive its draw. One
+(``u_tracker.retire`` stuck at 1 in the tile's ``retire_last``) raised
+``coreT_done_last`` while ``coreT_done_valid`` was low. The interface now
+gives ``coreT_done_last`` as low in every such cycle while ``rst_n`` is
+high, the RTL already behaves so, and the testbench checks it.
+
+Another, ``u_rmw.busy_q`` stuck at 0 in ``!rmw_busy``
+(``u_index_in.back_empty``), was taken to be equivalent, because an
+operation held its tracker entry until its own write and so a busy RMW unit
+implied a tracker that was not empty. Commit 5933b16 ends that. The entry
+now retires when the RMW unit takes the operation, and the mutant opens the
+scratchpad port before the last retired add is written, so a read offered
+in the first cycle after the last retirement returns the slot without that
+add. We take the others to be equivalent, for the reasons below.
 
 .. list-table::
    :header-rows: 1
@@ -1427,12 +1581,6 @@ take the others to be equivalent, for the reasons below.
 
    * - survivor
      - why no port can tell it apart
-   * - ``u_rmw.busy_q`` stuck at 0 in ``!rmw_busy`` (``u_index_in.back_empty``)
-     - An operation in the RMW stages holds an entry that the tracker
-       retires only on that operation's own completion, so ``rmw_busy``
-       implies that the tracker is not empty. Argued, and checked by a
-       monitor over every bench run (about 200,000 busy cycles), not proved:
-       the proof attempts did not finish (document Equivalent mutants).
    * - bit 0 of the constant in ``s2_big_exp + 8'd2`` (``far_exp``)
      - The exponent step of +2 needs the sum of two all-ones mantissas at
        shift 0, whose guard, round and sticky bits are 0, so rounding never

@@ -4,7 +4,6 @@ const
   TRACKER_ENTRIES: 3;
   COALESCER_ENTRIES: 2;
   ROWS: 2;
-  SLOTS: 2;
   PORTS: 2;
   REQ_CREDITS: 1;
   MESH_REQ_CREDITS: 1;
@@ -19,33 +18,39 @@ const
   -- Set to false to let a repeated response meet its entry after the entry is allocated again
   STALE_REACHES_CHECK_FIRST: true;
 
+  -- Set to false to open the scratchpad port while retired adds are still in the RMW unit
+  SPM_WAITS_FOR_RMW: true;
+
 type
   TrackerIndex: 0..TRACKER_ENTRIES - 1;
   TrackerCount: 0..TRACKER_ENTRIES;
   SequenceNumber: 0..2 * TRACKER_ENTRIES - 1;
   CoalescerEntry: scalarset(COALESCER_ENTRIES);
   Row: scalarset(ROWS);
-  Slot: scalarset(SLOTS);
   Port: scalarset(PORTS);
   QueueSlot: scalarset(REQ_CREDITS);
+  BufferIndex: scalarset(RSP_DEPTH);
   OpSlot: scalarset(RMW_DEPTH);
   MeshSlot: scalarset(MESH_RESPONSES);
-  EntryState: enum { Free, Pending, Filled };
+  EntryState: enum { Free, Pending };
 
   -- row, entry and sequence are model bookkeeping for the checks, not tracker fields
   TrackerEntry: record
     valid: boolean;
     done: boolean;
     row: Row;
-    slot: Slot;
     entry: CoalescerEntry;
     sequence: SequenceNumber;
   end;
 
-  -- data stands for the response buffer entry of a Filled line
   CoalescerLine: record
     state: EntryState;
     row: Row;
+    waiters: array [TrackerIndex] of boolean;
+  end;
+
+  BufferEntry: record
+    valid: boolean;
     data: Row;
     waiters: array [TrackerIndex] of boolean;
   end;
@@ -66,12 +71,14 @@ type
     repeated: boolean;
   end;
 
+  -- row, sequence and retired are model bookkeeping: the index's own row, its acceptance
+  -- and whether it has retired (the sequence is dropped then)
   AddOp: record
     valid: boolean;
-    tracker: TrackerIndex;
-    slot: Slot;
     data: Row;
+    row: Row;
     sequence: SequenceNumber;
+    retired: boolean;
   end;
 
 var
@@ -88,7 +95,7 @@ var
   retire_pointer: TrackerIndex;
   tracker_count: TrackerCount;
 
-  -- coalescer, one bank; a Filled line is also the response buffer entry
+  -- coalescer, one bank
   coalescer: array [CoalescerEntry] of CoalescerLine;
 
   -- request path
@@ -105,8 +112,9 @@ var
   receive_buffer: array [Port] of Response;
   top_rsp_credits: 0..RSP_DEPTH;
   tile_response: Response;
+  buffer: array [BufferIndex] of BufferEntry;
 
-  -- RMW unit, issued adds waiting for their write
+  -- RMW unit, taken adds waiting for their write
   rmw: array [OpSlot] of AddOp;
 
 -- Helpers
@@ -133,7 +141,6 @@ begin
   tracker[t].valid := false;
   undefine tracker[t].done;
   undefine tracker[t].row;
-  undefine tracker[t].slot;
   undefine tracker[t].entry;
   undefine tracker[t].sequence;
 end;
@@ -142,19 +149,27 @@ procedure ClearCoalescerLine(c: CoalescerEntry);
 begin
   coalescer[c].state := Free;
   undefine coalescer[c].row;
-  undefine coalescer[c].data;
   for t: TrackerIndex do
     coalescer[c].waiters[t] := false;
+  end;
+end;
+
+procedure ClearBufferEntry(b: BufferIndex);
+begin
+  buffer[b].valid := false;
+  undefine buffer[b].data;
+  for t: TrackerIndex do
+    buffer[b].waiters[t] := false;
   end;
 end;
 
 procedure ClearOp(o: OpSlot);
 begin
   rmw[o].valid := false;
-  undefine rmw[o].tracker;
-  undefine rmw[o].slot;
   undefine rmw[o].data;
+  undefine rmw[o].row;
   undefine rmw[o].sequence;
+  undefine rmw[o].retired;
 end;
 
 -- Cluster state and the routers' cluster-facing ports, as after rst_n
@@ -187,6 +202,9 @@ begin
 
   top_rsp_credits := RSP_DEPTH;
   ClearResponse(tile_response);
+  for b: BufferIndex do
+    ClearBufferEntry(b);
+  end;
 
   for o: OpSlot do
     ClearOp(o);
@@ -212,6 +230,19 @@ begin
   count := 0;
   for t: TrackerIndex do
     if coalescer[c].waiters[t] then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function BufferWaiterCount(b: BufferIndex): TrackerCount;
+var
+  count: TrackerCount;
+begin
+  count := 0;
+  for t: TrackerIndex do
+    if buffer[b].waiters[t] then
       count := count + 1;
     end;
   end;
@@ -269,8 +300,8 @@ begin
       count := count + 1;
     end;
   end;
-  for o: OpSlot do
-    if rmw[o].valid & rmw[o].tracker = t then
+  for b: BufferIndex do
+    if buffer[b].waiters[t] then
       count := count + 1;
     end;
   end;
@@ -290,13 +321,13 @@ begin
   return count;
 end;
 
-function FilledCount(): 0..COALESCER_ENTRIES;
+function BufferCount(): 0..RSP_DEPTH;
 var
-  count: 0..COALESCER_ENTRIES;
+  count: 0..RSP_DEPTH;
 begin
   count := 0;
-  for c: CoalescerEntry do
-    if coalescer[c].state = Filled then
+  for b: BufferIndex do
+    if buffer[b].valid then
       count := count + 1;
     end;
   end;
@@ -314,7 +345,7 @@ end;
 
 -- Index acceptance and lookup
 
-ruleset r: Row; s: Slot do
+ruleset r: Row do
   rule "index hits a pending entry"
     !in_reset & tracker_count < TRACKER_ENTRIES & PendingForRow(r)
   ==>
@@ -328,7 +359,6 @@ ruleset r: Row; s: Slot do
     tracker[alloc_pointer].valid := true;
     tracker[alloc_pointer].done := false;
     tracker[alloc_pointer].row := r;
-    tracker[alloc_pointer].slot := s;
     tracker[alloc_pointer].sequence := next_sequence;
     next_sequence := NextSequence(next_sequence);
     alloc_pointer := (alloc_pointer + 1) % TRACKER_ENTRIES;
@@ -336,7 +366,7 @@ ruleset r: Row; s: Slot do
   end;
 end;
 
-ruleset r: Row; s: Slot; c: CoalescerEntry do
+ruleset r: Row; c: CoalescerEntry do
   rule "index misses and allocates"
     !in_reset & tracker_count < TRACKER_ENTRIES & !PendingForRow(r)
     & coalescer[c].state = Free & tile_req_credits > 0
@@ -352,7 +382,6 @@ ruleset r: Row; s: Slot; c: CoalescerEntry do
     tracker[alloc_pointer].valid := true;
     tracker[alloc_pointer].done := false;
     tracker[alloc_pointer].row := r;
-    tracker[alloc_pointer].slot := s;
     tracker[alloc_pointer].entry := c;
     tracker[alloc_pointer].sequence := next_sequence;
     next_sequence := NextSequence(next_sequence);
@@ -461,66 +490,83 @@ ruleset p: Port do
   end;
 end;
 
-rule "tile takes or drops a response"
-  !in_reset & tile_response.valid
-==>
-var
-  c: CoalescerEntry;
-begin
-  c := tile_response.entry;
-  if coalescer[c].state = Pending then
-    coalescer[c].state := Filled;
-    coalescer[c].data := tile_response.data;
-  else
-    assert tile_response.repeated | tile_response.pre_reset
-      "response of an outstanding request dropped as stale";
-    assert top_rsp_credits < RSP_DEPTH "tile response credit overflow";
-    top_rsp_credits := top_rsp_credits + 1;
+-- The waiter mask moves to the response buffer and the line is free for the next miss
+ruleset b: BufferIndex do
+  rule "tile takes a response"
+    !in_reset & tile_response.valid & coalescer[tile_response.entry].state = Pending & !buffer[b].valid
+  ==>
+  var
+    c: CoalescerEntry;
+  begin
+    c := tile_response.entry;
+    buffer[b].valid := true;
+    buffer[b].data := tile_response.data;
+    for t: TrackerIndex do
+      buffer[b].waiters[t] := coalescer[c].waiters[t];
+    end;
+    ClearCoalescerLine(c);
+    ClearResponse(tile_response);
   end;
+end;
+
+rule "tile drops a stale response"
+  !in_reset & tile_response.valid & coalescer[tile_response.entry].state != Pending
+==>
+begin
+  assert tile_response.repeated | tile_response.pre_reset
+    "response of an outstanding request dropped as stale";
+  assert top_rsp_credits < RSP_DEPTH "tile response credit overflow";
+  top_rsp_credits := top_rsp_credits + 1;
   ClearResponse(tile_response);
 end;
 
--- Fan-out, one waiter at a time in any order
+-- Fan-out, one waiter at a time in any order. The RMW unit takes the add with its
+-- row, and the tracker marks the index done then, before the add is written.
 
-ruleset c: CoalescerEntry; t: TrackerIndex; o: OpSlot do
+ruleset b: BufferIndex; t: TrackerIndex; o: OpSlot do
   rule "fan-out issues a waiter"
-    !in_reset & coalescer[c].state = Filled & coalescer[c].waiters[t] & !rmw[o].valid
+    !in_reset & buffer[b].valid & buffer[b].waiters[t] & !rmw[o].valid
   ==>
   begin
-    assert tracker[t].valid & !tracker[t].done & tracker[t].entry = c "waiter without its index";
+    assert tracker[t].valid "waiter without its index";
+    assert !tracker[t].done "row added twice";
     rmw[o].valid := true;
-    rmw[o].tracker := t;
-    rmw[o].slot := tracker[t].slot;
-    rmw[o].data := coalescer[c].data;
+    rmw[o].data := buffer[b].data;
+    rmw[o].row := tracker[t].row;
     rmw[o].sequence := tracker[t].sequence;
-    coalescer[c].waiters[t] := false;
+    rmw[o].retired := false;
+    tracker[t].done := true;
+    buffer[b].waiters[t] := false;
 
-    -- last waiter frees the entry and its response buffer entry
-    if WaiterCount(c) = 0 then
-      ClearCoalescerLine(c);
+    -- last waiter frees the buffer entry
+    if BufferWaiterCount(b) = 0 then
+      ClearBufferEntry(b);
       assert top_rsp_credits < RSP_DEPTH "tile response credit overflow";
       top_rsp_credits := top_rsp_credits + 1;
     end;
   end;
 end;
 
--- Write of an add; the tracker marks its index done
+-- Write of an add, retired or not
 
 ruleset o: OpSlot do
   rule "RMW writes an add"
     !in_reset & rmw[o].valid
   ==>
-  var
-    t: TrackerIndex;
   begin
-    t := rmw[o].tracker;
-    assert tracker[t].valid & tracker[t].sequence = rmw[o].sequence "add for an index that is not waiting";
-    assert !tracker[t].done "row added twice";
-    assert rmw[o].slot = tracker[t].slot "row added into the wrong slot";
-    assert rmw[o].data = tracker[t].row "wrong row added";
-    tracker[t].done := true;
+    assert rmw[o].data = rmw[o].row "wrong row added";
     ClearOp(o);
   end;
+end;
+
+-- The scratchpad port opens only on an empty tile, and a read then sees every retired add
+
+rule "core reads the scratchpad"
+  !in_reset & tracker_count = 0 & BufferCount() = 0
+  & (!SPM_WAITS_FOR_RMW | forall o: OpSlot do !rmw[o].valid end)
+==>
+begin
+  assert forall o: OpSlot do !rmw[o].valid end "scratchpad read misses a retired add";
 end;
 
 -- Retirement in index order
@@ -531,6 +577,12 @@ rule "tracker retires an index"
 begin
   assert tracker[retire_pointer].sequence = expected_sequence "retirement out of index order";
   expected_sequence := NextSequence(expected_sequence);
+  for o: OpSlot do
+    if rmw[o].valid & !rmw[o].retired & rmw[o].sequence = tracker[retire_pointer].sequence then
+      rmw[o].retired := true;
+      undefine rmw[o].sequence;
+    end;
+  end;
   ClearTrackerEntry(retire_pointer);
   retire_pointer := (retire_pointer + 1) % TRACKER_ENTRIES;
   tracker_count := tracker_count - 1;
@@ -582,12 +634,15 @@ invariant "one pending entry per row"
       -> coalescer[c].row != coalescer[d].row
   end end;
 
-invariant "a pending or filled entry has a waiter"
-  forall c: CoalescerEntry do
-    coalescer[c].state != Free -> WaiterCount(c) > 0
-  end;
+invariant "a pending entry or a buffered response has a waiter"
+  (forall c: CoalescerEntry do
+     coalescer[c].state = Pending -> WaiterCount(c) > 0
+   end)
+  & (forall b: BufferIndex do
+       buffer[b].valid = (BufferWaiterCount(b) > 0)
+     end);
 
-invariant "a waiting index belongs to exactly one entry or add"
+invariant "a waiting index is in exactly one waiter mask"
   forall t: TrackerIndex do
     Holders(t) = ((tracker[t].valid & !tracker[t].done) ? 1 : 0)
   end;
@@ -597,6 +652,17 @@ invariant "a waiter is on the entry of its own row"
     coalescer[c].waiters[t]
       -> (tracker[t].valid & tracker[t].entry = c & coalescer[c].row = tracker[t].row)
   end end;
+
+invariant "an add in the RMW unit is for a done or retired index, once"
+  forall o: OpSlot do
+    (rmw[o].valid & !rmw[o].retired)
+      -> ((exists t: TrackerIndex do
+             tracker[t].valid & tracker[t].done & tracker[t].sequence = rmw[o].sequence
+           end)
+          & forall p: OpSlot do
+              (p != o & rmw[p].valid & !rmw[p].retired) -> rmw[p].sequence != rmw[o].sequence
+            end)
+  end;
 
 invariant "tracker count matches its entries"
   tracker_count % TRACKER_ENTRIES = (alloc_pointer + TRACKER_ENTRIES - retire_pointer) % TRACKER_ENTRIES
@@ -620,7 +686,7 @@ invariant "mesh response credits conserved"
   end;
 
 invariant "tile response credits conserved"
-  top_rsp_credits + (tile_response.valid ? 1 : 0) + FilledCount() = RSP_DEPTH;
+  top_rsp_credits + (tile_response.valid ? 1 : 0) + BufferCount() = RSP_DEPTH;
 
 -- Every accepted index can still retire without a further reset or repeat
 liveness "every accepted index retires"

@@ -11,6 +11,9 @@ const
   -- Set to true to let fan-out select one slot in two consecutive cycles
   SAME_SLOT_BACK_TO_BACK: false;
 
+  -- Set to false to let the tile read empty as soon as its last index has retired
+  EMPTY_WAITS_FOR_RMW: true;
+
 type
   Slot: 0..SLOTS - 1;
   Value: 0..MODULUS - 1;
@@ -49,6 +52,8 @@ var
   -- write of the previous cycle, the source for distance four
   last_write: WriteRecord;
 
+  -- adds selected so far, and each slot's value with all of them in. An index retires
+  -- in the cycle its add is at select.
   issued: OpCount;
   expected: array [Slot] of Value;
 
@@ -63,10 +68,23 @@ begin
   undefine stage.expected;
 end;
 
+-- The RMW unit's busy flag, cycles 6 to 11
+function RmwBusy(): boolean;
+begin
+  return read_request.valid | array_read.valid | read_data.valid
+       | add_one.valid | add_two.valid | write.valid;
+end;
+
 function Busy(): boolean;
 begin
-  return select.valid | read_request.valid | array_read.valid | read_data.valid
-       | add_one.valid | add_two.valid | write.valid;
+  return select.valid | RmwBusy();
+end;
+
+-- The tracker holds the index at select until the end of that cycle, so without the busy
+-- flag the tile would read empty from the next cycle on
+function TileEmpty(): boolean;
+begin
+  return !select.valid & (!EMPTY_WAITS_FOR_RMW | !RmwBusy());
 end;
 
 startstate "idle"
@@ -176,6 +194,6 @@ ruleset choice: Choice do
   end;
 end;
 
-invariant "final slot values equal the sum of all adds"
-  (issued = OPS & !Busy())
-    -> forall s: Slot do scratchpad[s] = expected[s] end;
+-- A scratchpad read or a format change is let in only on an empty tile
+invariant "an empty tile holds every retired add"
+  TileEmpty() -> forall s: Slot do scratchpad[s] = expected[s] end;

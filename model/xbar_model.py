@@ -43,7 +43,7 @@ class Config:
         self.tile_req_credits = 4
         self.front = 3                     # index accepted to request register
         self.front_extra = 3               # stages of the tile beyond those the model draws (hold 20 + L with the centre match)
-        self.rmw = 6                       # waiter issue to scratchpad write
+        self.rmw = 6                       # waiter issue to its tracker entry marked done
         self.dup = 2                       # consecutive indices per row
 
         self.cycles = 20000
@@ -433,6 +433,7 @@ IDEAL_TILE = {"tile_credits": 32, "tracker": 256, "bank_entries": 64}
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sweep", action="store_true", help="also sweep the receive depth, allocator and tile sizes")
+    parser.add_argument("--latency", action="store_true", help="also sweep the mesh round trip with the tile as built")
     parser.add_argument("--cycles", type=int, default=20000)
     parser.add_argument("--seeds", type=int, default=3)
     args = parser.parse_args()
@@ -448,25 +449,37 @@ def main():
         figures = [figure(load, **settings)["gbps"] for load in LOADS]
         print(f"{label:50s} " + " ".join(f"{value:8.1f}" for value in figures), flush=True)
 
-    built = {"front": 1, "front_extra": 0, "rmw": 8}
+    # As built, a tracker entry is done when the RMW unit takes its op and a coalescer entry is freed when
+    # its response is taken; before, they waited for the write and the last waiter
+    built = {"front": 2, "front_extra": 0, "rmw": 2, "bank_release": "arrival"}
+    before = {"front": 2, "front_extra": 0, "rmw": 8}
     print(f"{'configuration (GB/s)':50s} " + " ".join(f"{load[:8]:>8s}" for load in LOADS))
     row("chosen top, planned tile (6 credits, hold 20 + L)")
-    row("chosen top, tile as built (front 1, RMW 8)", **built)
+    row("chosen top, tile before (hold 18 + L)", **before)
+    row("chosen top, tile as built (hold 12 + L)", **built)
     row("chosen top, ideal tile", **IDEAL_TILE)
 
     for load in LOADS:
-        r = figure(load)
+        r = figure(load, **built)
         print(f"FIGURE {load}_gbps {r['gbps']:.1f}")
+
+    if args.latency:
+        # mesh round trip of 6 + 0 to spread cycles, then a fixed round trip
+        for spread in range(5, 17):
+            row(f"as built, mesh 6 + 0 to {spread}", mesh_spread=spread, **built)
+        for latency in (11, 16, 20, 24, 30, 43):
+            row(f"as built, mesh fixed at {latency}", mesh_fixed=latency, mesh_spread=0, **built)
 
     if not args.sweep:
         return
 
-    # allocator schemes, with the tile's stage timing as built
-    row("as built, match at the centre (chosen)", **built)
-    row("as built, match at the band ends in cycle 1", alloc_stage=1, **built)
-    row("as built, centre, picks read a cycle later", alloc_stage=1, pick_delay=1, **built)
-    row("as built, split halves swapped every cycle", alloc_stage=1, split="halves", **built)
-    row("as built, split halves swapped every 2 cycles", alloc_stage=1, split="halves", split_hold=2, **built)
+    # allocator schemes, with the tile's stage timing of that study
+    study = {"front": 1, "front_extra": 0, "rmw": 8}
+    row("study tile, match at the centre (chosen)", **study)
+    row("study tile, match at the band ends in cycle 1", alloc_stage=1, **study)
+    row("study tile, centre, picks read a cycle later", alloc_stage=1, pick_delay=1, **study)
+    row("study tile, split halves swapped every cycle", alloc_stage=1, split="halves", **study)
+    row("study tile, split halves swapped every 2 cycles", alloc_stage=1, split="halves", split_hold=2, **study)
     row("ideal tile, split halves swapped every cycle", alloc_stage=1, split="halves", **IDEAL_TILE)
 
     # the top alone
