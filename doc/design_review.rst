@@ -32,8 +32,14 @@ Findings
        35e6052 retires an index 20 + L cycles after acceptance and holds its
        entry 18 + L (R24, R27), so one index a cycle needs L ≤ 14. The
        cycle model keeps the workload at 281.2 GB/s or more up to L = 13.
+       Since commit 5933b16 an index retires 14 + L cycles after acceptance
+       and holds its entry 12 + L, so L ≤ 20, and the model keeps the
+       workload at 281.3 GB/s or more up to L = 19. The half-duplicate goal
+       keeps the bound given to the chip at L ≤ 11.
      - ``workload``; ``long_latency`` (fixed L = 20, figure against 281.6 ×
-       32 / (18 + L) = 237.1, measured 237.10 GB/s on commit 35e6052)
+       32 / (18 + L) = 237.1, measured 237.10 GB/s on commit 35e6052; now
+       against 281.6 × 32 / (12 + L) = 281.6, measured 276.92 GB/s on
+       commit 0caa0b1)
    * - R2
      - The rule "lanes nearest the 37,000-cell estimate" picks 4 lanes once
        the tile passes about 44,400 cells, and 4 lanes give 140.8 GB/s.
@@ -60,7 +66,7 @@ Findings
        buffers of at least 6 flits for the 6-cycle credit loop (8 built, S1,
        R27).
      - ``half_duplicate`` and ``random_port`` (271.14 and 247.02 GB/s on
-       commit 35e6052)
+       commit 35e6052, 280.91 and 256.63 GB/s on commit 0caa0b1)
    * - R5
      - A core reset alone clears the cluster's credits while the routers keep
        theirs, so credits are lost, and an old response lands on a reused
@@ -75,8 +81,9 @@ Findings
      - A single-cycle FP32 add with rounding needs about 1,250 ps in RVT
        against about 760 ps available at SS.
      - serious
-     - Two-stage add, write in cycle 11 of 12 (12 since R27), forwarding at
-       distance two to four, never one slot in consecutive cycles.
+     - Two-stage add, write in cycle 11 of 12 (12 since R27, and in the RTL
+       13 from commit 35e6052 until commit b5c1db6), forwarding at distance
+       two to four, never one slot in consecutive cycles.
      - ``model-pipeline`` and its variant ``model-pipeline-back-to-back``;
        ``hazards`` (distances 1 to 5); placed timing at SS
    * - R7
@@ -212,7 +219,10 @@ Findings
        the model gives 271.6 GB/s and the testbench measures 271.14. The
        32-entry tracker, which holds every index 18 + L cycles, keeps the
        run below 280; about 38 entries would reach it (280.2 GB/s in the
-       model), so the project goal stays a known miss.
+       model), so the project goal stays a known miss. Since commits 5933b16
+       and 0caa0b1 an entry is held 12 + L cycles and a coalescer entry is
+       freed when its response is taken, and the goal is met with 32
+       entries (280.3 GB/s in the model, 280.91 measured).
      - ``half_duplicate``; ``random_port``; the cycle model
    * - S2
      - ``cfg_rst_n`` falling just before a ``clk`` edge clears the
@@ -253,8 +263,9 @@ Findings
      - A 6-entry response buffer and 6 response credits a tile, and a hold
        of at most 19 + L. The RTL of commit 35e6052 holds an entry 18 + L
        cycles (R27), and the model gives 281.6 GB/s in the workload run.
+       Since commit 5933b16 the hold is 12 + L.
      - ``workload`` (``FIGURE throughput_gbps``, 281.44 GB/s on commit
-       35e6052); the cycle model
+       35e6052, 281.42 on commit 0caa0b1); the cycle model
    * - R25
      - The first synthesis gives 57,900 cells a tile against the 37,000
        planned, so a 108 µm tile would be 89% full after the scan swap alone,
@@ -283,14 +294,17 @@ Findings
      - serious
      - Response allocator at the band's centre in the pipeline's spare
        cycle, from per-tile flit thresholds that each port registers there
-       (tap register in cycle 4, write in cycle 12, the limit). Request
+       (tap register in cycle 4, write in cycle 12, the limit, which the RTL
+       met only from commit b5c1db6 and missed by one cycle before). Request
        match registered at the centre, flit on the mesh pin in c + 3. Cost:
        one cycle each, a tracker hold of 18 + L, and half duplicates down
        from 276 to 271 GB/s. A split of the ports by side keeps 11 cycles
-       but gives 237.0 GB/s at half duplicates.
+       but gives 237.0 GB/s at half duplicates. The hold is 12 + L since
+       commit 5933b16.
      - cluster placement runs of commit 35e6052; ``half_duplicate``,
        ``random_port`` and ``long_latency`` (271.14, 247.02 and 237.10 GB/s
-       on 35e6052); the request path's unit bench (latency, fairness bound)
+       on 35e6052, 280.91, 256.63 and 276.92 GB/s on 0caa0b1); the request
+       path's unit bench (latency, fairness bound)
    * - R28
      - The planned 482 × 268 µm outline (1.8:1) cannot hold the placed
        129.06 µm tiles and a 65.34 µm band (two 13.5 µm cell strips and a

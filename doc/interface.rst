@@ -414,7 +414,7 @@ effect in the tile. ``RETIRE_COUNT`` counts the pulses.
 
 An index retires once the tile has taken its add into the read-modify-write
 pipeline, before the add is written to the scratchpad. The write comes at
-most five cycles after the ``coreT_done_valid`` pulse (six at ``LANES`` =
+most four cycles after the ``coreT_done_valid`` pulse (five at ``LANES`` =
 4). The core can rely on the scratchpad port instead. It stays closed until
 every retired add has been written (see Ordering of the two core-side
 ports), so a scratchpad read accepted after the last retirement returns the
@@ -459,8 +459,8 @@ accepted after it.
   that index and every other index in the tile have retired and their adds
   have been written. An index counts as held from its acceptance, including
   the cycles it spends in the input skid buffer and decode stage, until its
-  ``coreT_done_valid`` pulse, and its add is written at most five cycles
-  after that pulse (six at ``LANES`` = 4). A tile that holds no index and
+  ``coreT_done_valid`` pulse, and its add is written at most four cycles
+  after that pulse (five at ``LANES`` = 4). A tile that holds no index and
   has written every add is *idle*.
 * ``coreT_idx_ready`` is low from the cycle after a scratchpad access is
   accepted until the access has completed, that is until a write has been
@@ -483,12 +483,13 @@ accepted after it.
   scratchpad request during its stream.
 
 If the last ``coreT_done_valid`` pulse of a stream is in cycle d, the
-scratchpad port is ready again in cycle d + 7 if ``coreT_spm_valid`` is high
-from cycle d + 4 or earlier, and in cycle d + 8 otherwise, so within
-``READY_RETURN_MAX`` cycles. At ``LANES`` = 4 each comes one cycle later,
-and the second case takes ``READY_RETURN_MAX`` + 1 cycles. A read accepted
-then returns the sum of every index retired before it, and a write accepted
-then is applied after every retired add.
+scratchpad port is ready again at the latest in cycle d + 6 if
+``coreT_spm_valid`` is high from cycle d + 3 or earlier, and in cycle d + 7
+otherwise. At ``LANES`` = 4 each comes one cycle later, in d + 7 or d + 8.
+In both builds the port is therefore ready within ``READY_RETURN_MAX``
+cycles of the last ``coreT_done_valid`` pulse. A read accepted then returns
+the sum of every index retired before it, and a write accepted then is
+applied after every retired add.
 
 Credit channels
 ---------------
@@ -589,8 +590,8 @@ Meeting of requests on one address or resource
      - Refused. ``CTRL`` is unchanged and tile ``STATUS[1]`` is set. The
        tile is empty when it is idle (see Ordering of the two core-side
        ports), so a write is refused until every retired add has been
-       written, too. If nothing else arrives, the tile is empty from the 6th
-       cycle after the last ``coreT_done_valid`` pulse (the 7th at ``LANES``
+       written, too. If nothing else arrives, the tile is empty from the 5th
+       cycle after the last ``coreT_done_valid`` pulse (the 6th at ``LANES``
        = 4). Because the write crosses from
        ``cfg_clk``, its outcome is defined only if the tile is empty, or
        busy, for the whole register transfer. Otherwise either outcome can

@@ -14,26 +14,34 @@ variants that must fail.
 Message model
 -------------
 
-The core offers an index (a row and a slot) whenever the tile is ready. The
-tile gives it the next tracker entry and looks the row up in the coalescer.
-A hit sets the entry's bit in the waiter mask of the Pending line. A miss
-takes any Free line and a tile request credit, and puts a request with the
-line's number as tag into the top's queue. The top sends it out of any mesh
-port that has a credit, and the router frees its buffer slot when the mesh
-takes the request. The mesh holds the responses in an unordered set and
-returns each on its request's port, with a response credit, into that port's
-receive buffer. The crossbar moves a response to the tile's response register
-with a tile response credit and returns the receive-buffer credit. The tile
-takes it if its line is Pending (the line becomes Filled and holds the data)
-and drops it otherwise, returning the credit. Fan-out issues the waiters of a
-Filled line one at a time, in any order, and frees the line and its credit
-with the last one. An issued add writes at any later step, and the write
-marks its tracker entry done. The tracker retires the entry at its retire
-pointer once it is done.
+The core offers an index (a row) whenever the tile is ready. The tile gives
+it the next tracker entry and looks the row up in the coalescer. A hit sets
+the entry's bit in the waiter mask of the Pending line. A miss takes any Free
+line and a tile request credit, and puts a request with the line's number as
+tag into the top's queue. The top sends it out of any mesh port that has a
+credit, and the router frees its buffer slot when the mesh takes the
+request. The mesh holds the responses in an unordered set and returns each
+on its request's port, with a response credit, into that port's receive
+buffer. The crossbar moves a response to the tile's response register with a
+tile response credit and returns the receive-buffer credit. The tile takes
+it if its line is Pending and drops it otherwise, returning the credit. A
+taken response moves into the response buffer with the line's waiter mask,
+and the line is Free again in the same step.
+
+Fan-out issues the waiters of a buffered response one at a time, in any
+order, into the RMW unit, which holds up to two adds. The step that issues
+a waiter marks its tracker entry done, and the last waiter frees the buffer
+entry and returns its credit. An add in the RMW unit is written at any
+later step, before or after its index retires. The tracker retires the entry
+at its retire pointer once it is done. The core can read the scratchpad
+when the tracker and the response buffer are empty and the RMW unit holds no
+add, and the read must not find a retired add still waiting for its write.
 
 Rows are symbolic values, so the data that a response carries is the row that
 its request asked for. A wrong row can only enter through a response that
-belongs to another request.
+belongs to another request. The model has no slots. The order of adds into
+a slot is free, so a write is checked for its row, and the slots and their
+hazards are left to the pipeline model.
 
 Two faults are modelled. A core reset clears the tile, the top and the
 routers' cluster-facing ports (credits, buffers and held requests), and marks
@@ -53,13 +61,20 @@ Pipeline model
 --------------
 
 One rule is one clock edge. In each cycle fan-out selects a slot, or leaves a
-bubble, until a fixed number of adds has been issued. An add selected in cycle
-c is registered at select (its cycle 5), sends the read address (6), reads the
-array (7), gets the read data and compares the window (8), adds in two stages
-(9 and 10) and writes (11). The array read in cycle c + 2 sees only writes
-stored in earlier cycles.
+bubble, until a fixed number of adds has been issued. The cycles are those
+of the specification, section Pipeline. An add selected in cycle c (cycle 6,
+into the fan-out's op register) is taken by the RMW unit and sends the read
+address (7), reads the array (8), gets the read data and compares the window
+(9), adds in two stages (10 and 11) and writes (12). The array read in cycle
+c + 2 sees only writes stored in earlier cycles.
 
-In cycle 8 the slot is compared with the adds selected one to four cycles
+An add's index retires in cycle 7, when the RMW unit takes the add. The RMW
+unit's busy flag is high from cycle 8 through the write, and the tile reads
+empty only when no add is at select or being taken and the flag is low. An
+empty tile must hold every add selected so far, since a core read or a
+format change is let in only then.
+
+In cycle 9 the slot is compared with the adds selected one to four cycles
 earlier, and the newest match wins:
 
 .. list-table:: Window sources in the model
@@ -67,14 +82,14 @@ earlier, and the newest match wins:
    :widths: 14 30 56
 
    * - distance
-     - where that add is in cycle 8
+     - where that add is in cycle 9
      - value used
    * - 1
      - add stage 1
      - none; the select rule keeps it from matching
    * - 2
      - add stage 2
-     - its sum register, taken at the input of add stage 1 in cycle 9
+     - its sum register, taken at the input of add stage 1 in cycle 10
    * - 3
      - writing
      - its sum register
@@ -85,8 +100,11 @@ earlier, and the newest match wins:
      - written
      - the array data
 
-Any RTL that gives the same operands is equivalent. Values are integers
-modulo 64, the k-th add adds k, and the two slots start at 3 and 10.
+The RTL compares in cycle 8 and registers the result, and takes the
+distance-two sum from the second add stage's output into the operand
+register. Any RTL that gives the same operands is equivalent. Values are
+integers modulo 64, the k-th add adds k, and the two slots start at 3 and
+10.
 
 Sizes
 -----
@@ -95,8 +113,9 @@ Each structure is cut to the smallest size at which requests still meet on
 it. Three tracker entries and two rows allow a hit, a second miss on another
 row while the first waits, and a reused tracker entry. Two coalescer lines
 allow two requests out at once, so responses can come back out of order, and
-a line can be Filled while another line for the same row is Pending. Every
-credit count is one, so each channel runs out of credits.
+a row's response can still be in the response buffer while a second line
+for the same row is Pending. Every credit count is one, so each channel runs
+out of credits.
 
 .. list-table:: Model sizes
    :header-rows: 1
@@ -111,9 +130,9 @@ credit count is one, so each channel runs out of credits.
    * - coalescer
      - 4 banks x 8
      - 1 bank x 2
-   * - rows, slots
-     - 2\ :sup:`32`, 32
-     - 2, 2
+   * - rows
+     - 2\ :sup:`32`
+     - 2
    * - mesh ports
      - 4
      - 2
@@ -130,7 +149,7 @@ credit count is one, so each channel runs out of credits.
      - 6
      - 1
    * - adds in flight in the RMW unit
-     - 6 stages
+     - 6 (cycles 7 to 12)
      - 2, unordered
    * - tiles
      - 8
@@ -150,16 +169,19 @@ Properties
      - check
    * - ownership
      - A line has at most one outstanding request or response of its own,
-       and exactly one while Pending. At most one line is Pending per row. A
-       waiting index is in exactly one waiter mask or one issued add, and a
-       waiter bit sits on the line of the index's own row. A Pending or
-       Filled line has at least one waiter.
+       and exactly one while Pending. At most one line is Pending per row.
+       An index that is not done is in exactly one waiter mask, a line's or
+       a buffered response's, and a waiter bit on a line sits on the line of
+       the index's own row. A Pending line has at least one waiter, and a
+       response-buffer entry is valid exactly while it has one.
    * - data
-     - A write is for a tracker entry that is waiting, from the same
-       acceptance (a sequence number), not already done, into its own slot,
-       with its own row. In the pipeline model every write holds every add
-       of its slot selected up to it, and after the last add the slot values
-       equal their start values plus the sum of all adds.
+     - Fan-out issues only a waiter whose index is in the tracker and not
+       done. An add in the RMW unit belongs to an index that is done or
+       retired, from the same acceptance (a sequence number), and to no
+       other add. A write carries its index's own row, and a core read of
+       the scratchpad finds no retired add still unwritten. In the pipeline
+       model every write holds every add of its slot selected up to it, and
+       an empty tile holds every add selected so far.
    * - order
      - The tracker's valid entries are exactly those from the retire pointer
        onwards, and retirements carry consecutive sequence numbers.
@@ -181,15 +203,18 @@ Decisions
 ---------
 
 The models had to settle these points. They are stated in the specification
-(sections Coalescer, Fan-out, Read-modify-write and the window, Core reset
-alone), and the RTL must match them.
+(sections Coalescer, Tracker, Fan-out, Core-side ports, Read-modify-write
+and the window, Core reset alone), and the RTL must match them.
 
-* A response is taken only by a Pending line. A line stops matching when its
-  response arrives, and a response for a Free or Filled line is dropped. A
-  check for "allocated" instead would take a repeat that arrives during the
-  fan-out.
-* The line and its response-buffer entry are freed together, when the last
-  waiter issues, and the tile response credit is returned then.
+* A response is taken only by a Pending line. The line stops matching and
+  is Free from the step that takes the response, because its waiter mask
+  travels with the row into the response buffer. A response for a Free line
+  is dropped, and a later index for the row allocates a line again.
+* The response-buffer entry is freed when its last waiter issues, and the
+  tile response credit is returned then.
+* An index is done when the RMW unit takes its add, so it can retire before
+  the add is written. The scratchpad port and the format register therefore
+  wait for an empty tile, which includes the RMW unit's busy flag.
 * A miss needs a tile request credit at acceptance, and without one the
   index port is held off. A hit needs none.
 * The stale check reads the line's state before the same cycle's allocation.
@@ -210,7 +235,9 @@ Counterexamples
 
 Each variant changes one constant in a copy of the model under
 ``build/model/``, and ``make model`` requires it to fail on the named
-property. All four give their trace in well under a second.
+property. A variant runs on one thread, which searches breadth first, so the
+trace it reports is a shortest one. All six give their trace in under half a
+second.
 
 .. list-table:: Variants that must fail
    :header-rows: 1
@@ -220,19 +247,30 @@ property. All four give their trace in well under a second.
      - fails on
      - trace
    * - reset ends with responses in the mesh (``RESET_WAITS_FOR_MESH``)
-     - wrong row added
+     - an entry has at most one outstanding request
      - An index for row A allocates line e and its request reaches the mesh.
        The reset comes and goes while the response is still there. The first
-       index after it, for row B, allocates line e again. Row A's response
-       arrives with tag e, finds e Pending and is added into row B's slot
-       (review case S3). Row B's own response would later be dropped as
-       stale.
+       index after it, again for row A, allocates e and sends a new request.
+       The old response arrives, finds e Pending and is taken, so e is Free
+       while the new request is still out. The next index for row A
+       allocates e once more, and e has two requests out (11 steps). With
+       row B after the reset, the old response is added as row B instead
+       (review case S3), in a trace of the same length.
    * - repeat meets its line after re-allocation
        (``STALE_REACHES_CHECK_FIRST``)
-     - wrong row added
-     - The mesh repeats a response for Free line e, and the repeat reaches
-       the tile's response register. An index allocates e for another row.
-       The repeat then finds e Pending and is added as that row.
+     - an entry has at most one outstanding request
+     - The mesh repeats a response for Free line e, and the repeat waits in a
+       receive buffer. An index allocates e and sends its request. The
+       repeat reaches the tile, finds e Pending and is taken as e's row,
+       which frees e while the real request is still out. The next index for
+       the row allocates e again, and e has two requests out (6 steps). A
+       repeat with another row would be added as the new row.
+   * - scratchpad read before the last write (``SPM_WAITS_FOR_RMW``)
+     - scratchpad read misses a retired add
+     - An index misses, its response returns and is taken, fan-out issues
+       the waiter and the index retires. The core reads the scratchpad on
+       an empty tracker and response buffer while the add is still in the
+       RMW unit (9 steps).
    * - no distance-four compare (``FORWARD_DISTANCE_FOUR``)
      - write misses an add
      - Selects: slot 0, slot 1, bubble, slot 1, slot 0. The last add reads
@@ -243,16 +281,26 @@ property. All four give their trace in well under a second.
      - Slot 0 is selected in two consecutive cycles. The second add finds no
        sum of the first in its window (it is in add stage one), so it
        writes 3 + 2 = 5 instead of 6.
+   * - empty tile without the busy flag (``EMPTY_WAITS_FOR_RMW``)
+     - an empty tile holds every retired add
+     - One add is selected and two bubbles follow. Its index has retired,
+       and with the add at the array read the tile reads empty while the
+       slot still holds its old value (3 steps).
 
 The correct models gave no counterexample. Each trace becomes a directed
 testbench case, beside the window cases that pass in the model (distances
-two to four, and a distance-two and a distance-four match at once).
+two to four, and a distance-two and a distance-four match at once). The two
+scratchpad traces are covered by the reads that the testbench's scratchpad
+run offers during traffic, which are taken as soon as the port opens after
+the last retirement.
 
 Results
 -------
 
-Run with ``make model`` (rumur 2025.02.02, two threads, C compiled with
-``-O2 -mcx16``). Logs go to ``build/model/``.
+Run with ``make model`` (rumur 2025.02.02, C compiled with ``-O2 -mcx16``),
+the two models on two threads and the variants on one. Logs go to
+``build/model/``. The figures are from a run of the models as described
+here.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -264,20 +312,20 @@ Run with ``make model`` (rumur 2025.02.02, two threads, C compiled with
      - seconds
    * - message model
      - pass
-     - 1,456,688
-     - 150
+     - 1,083,368
+     - 113
    * - pipeline model
      - pass
      - 45,522
-     - 0.2
-   * - four variants
+     - 0.15
+   * - six variants
      - fail as required
      - not counted
-     - < 2 together
+     - 0.7 together
 
-A whole ``make model`` took 3 min 7 s on a shared machine. About 70 s of the
-message model is the search and the rest is the liveness check. Each model must finish within
-five minutes, and the run fails at 300 s.
+A whole ``make model`` took 2 min 33 s, compiling included. About 57 s of
+the message model is the search and the rest is the liveness check. Each
+model must finish within five minutes, and the run fails at 300 s.
 
 What the models leave out
 -------------------------
@@ -290,13 +338,17 @@ What the models leave out
 * The message model issues waiters in any order. The specified order (oldest
   waiter first, from the retire pointer, no consecutive slot) is one of
   those orders, so its safety results hold for it. The RMW unit is an
-  unordered set of two adds.
+  unordered set of two adds, each written at any later step, so the model
+  does not depend on the RMW unit's stage count.
 * Lookup and the arrival of a response are separate steps, so the model
   never sees a hit in the cycle the response arrives. The specification
   settles that cycle (the line stops matching while the response is in the
   tile's response register, and its waiter mask travels with the response).
-* The last flag, the formats and arithmetic, the scratchpad port and its
-  interlock, the register port and the config reset are not in the models.
-  The last flag rides in the tracker entry beside the slot.
+* The last flag, the formats and arithmetic, the register port and the
+  config reset are not in the models. The last flag rides in the tracker
+  entry beside the slot. Of the scratchpad port only a read on an empty tile
+  is modelled, not its writes or its interlock with the index port.
 * The pipeline model has no stalls and no core accesses, as the plan has
-  none while an index is in the tile.
+  none while an index is in the tile. Its empty-tile invariant stands for a
+  core access or a format write. It models ``LANES`` = 8, not the two
+  passes of ``LANES`` = 4.

@@ -16,7 +16,10 @@ The outline of the top (564.948 × 327.780 µm) and the tile's side (129.06 µm)
 are fixed with it (section Floorplan). Commits 5933b16 and 0caa0b1 are such
 changes. They free a tracker entry and a coalescer entry earlier, because
 sign-off run 087 missed the half-duplicate goal (section Throughput), and
-they touch only the tile's RTL.
+they touch only the tile's RTL. Commit b5c1db6 is another. It takes one
+cycle out of the RMW unit, because the RTL wrote a response into the
+scratchpad 13 cycles after the mesh pin, one more than the requirements
+allow (section Pipeline).
 
 What is seen at the ports and registers, with every format, credit count and
 ordering rule, is defined in the interface document. This document explains
@@ -24,7 +27,7 @@ how the design meets it and derives the main sizes and margins. Cell counts
 are those of the first synthesis unless a commit is named. The floorplan
 figures are those of the placed tile and the top (runs 004, 012, 013 and
 049). Every layout and sign-off figure in this document comes from runs made
-before commits 5933b16 and 0caa0b1.
+before commits 5933b16, 0caa0b1 and b5c1db6.
 
 Function and data flow
 ----------------------
@@ -58,7 +61,7 @@ An index goes through the tile and the top as follows.
    slot: scratchpad read, add in the lanes over two cycles, write.
 6. When the RMW unit takes a waiter's operation, the tracker entry is marked
    done. The operation carries its own slot and row from there and is
-   written six cycles later. The tracker retires entries in index order and
+   written five cycles later. The tracker retires entries in index order and
    reports each retirement to the core with ``coreT_done_valid``, so an index
    retires before its add is in the scratchpad. The scratchpad port and the
    format register therefore wait until the RMW unit has written its last add
@@ -380,6 +383,9 @@ synthesis of commit 0caa0b1 gives 58,752 cells, 16,902 of them registers, on
 9,169 µm², against 58,443 cells, 17,006 registers and 9,184 µm² for commit
 9d26282 just before. The area falls by 0.2%, and the cell count rises by
 309, mostly in the fan-out and the lanes, whose logic did not change.
+Commit b5c1db6 removes ten more flops of the RTL, the RMW unit's first
+control stage (valid, slot, half and buffer select). No synthesis of it is
+given here.
 
 ``LANES`` stays at 8. Only 8 lanes reach the throughput goal (4 lanes give
 140.8 GB/s), and the requirements let an off estimate correct the planned
@@ -395,7 +401,9 @@ A response flit reaches its scratchpad write in exactly 12 cycles without
 contention, counted from the cycle it is valid on the mesh pin (cycle 0).
 That is the specification's limit. The scratchpad returns read data two
 cycles after the request, and the add takes two cycles, so the
-read-modify-write hazard window cannot be stretched by adding stages.
+read-modify-write hazard window cannot be stretched by adding stages. The
+table gives the stages of the RTL on commit b5c1db6, checked in a
+simulation of the cluster with one index.
 
 .. list-table:: Response pipeline
    :header-rows: 1
@@ -416,14 +424,15 @@ read-modify-write hazard window cannot be stretched by adding stages.
    * - 5
      - tile response register
    * - 6
-     - response buffer and fan-out select (operation registered for the RMW
-       unit)
+     - response buffer and fan-out select, operation registered in the
+       fan-out's op register
    * - 7
-     - scratchpad read address
+     - operation taken by the RMW unit, tracker entry marked done, slot into
+       the scratchpad's read address register
    * - 8
      - scratchpad array read, window compare
    * - 9
-     - read data, forward select
+     - read data, forward select into the operand register
    * - 10
      - add, first stage
    * - 11
@@ -437,6 +446,16 @@ stage. The match at the centre now takes it (section Response crossbar), so
 no cycle is left for a repeater register on the band bus, and the buses are
 buffered instead.
 
+From commit 35e6052 until commit b5c1db6 the RTL took 13 cycles, although
+this section gave 12. The RMW unit registered the operation that it took
+from the fan-out once more before it sent the slot to the scratchpad, so
+the op register and that control register stood in series with nothing
+between them, and every later stage came a cycle late. Commit b5c1db6
+sends the slot of the operation to the address register in the cycle the
+operation is taken. The forward distances and the retirement timing did not
+change, and the write and the end of the busy flag each moved one cycle
+earlier.
+
 Tracker round trip
 ------------------
 
@@ -448,7 +467,7 @@ request flit is valid at ``meshP_req_flit`` to the cycle its response is
 valid at ``meshP_rsp_valid``.
 
 The timing below was measured in a simulation of the cluster's RTL on
-commit 0caa0b1, with one index and a mesh that answers after a fixed L.
+commit b5c1db6, with one index and a mesh that answers after a fixed L.
 Cycle a is the cycle in which the index is accepted at the tile's core pins.
 
 .. list-table:: Life of an index without contention
@@ -480,15 +499,15 @@ Cycle a is the cycle in which the index is accepted at the tile's core pins.
    * - p + 2
      - fan-out select
    * - p + 3
-     - operation taken by the RMW unit from the fan-out's op register,
-       tracker entry marked done (it retires in the same cycle if it is the
-       oldest)
+     - operation taken by the RMW unit from the fan-out's op register, its
+       slot sent to the scratchpad's address register, tracker entry marked
+       done (it retires in the same cycle if it is the oldest)
    * - p + 4
      - ``coreT_done_valid`` at the pin, entry free for the next lookup, RMW
        unit busy from this cycle
-   * - p + 9
+   * - p + 8
      - scratchpad write, the last cycle in which the RMW unit is busy
-   * - p + 10
+   * - p + 9
      - tile empty if it holds nothing else
 
 So an index retires 14 + L cycles after its acceptance, and its tracker
@@ -499,10 +518,10 @@ leaves the lookup register directly, and the operation marks its entry done
 and retires it in the cycle the RMW unit takes it. The top takes one cycle
 for the registered request match and one for the response match at the
 centre, because neither match can reach both ends of the band in one cycle
-(sections Response crossbar and Request arbiter). The add is written five
-cycles after the retirement is seen at the pin. Until commit 5933b16 the
-write marked the entry done, and the entry was held 18 + L cycles (16 + L
-before commit 35e6052).
+(sections Response crossbar and Request arbiter). The add is written four
+cycles after the retirement is seen at the pin (five before commit
+b5c1db6). Until commit 5933b16 the write marked the entry done, and the
+entry was held 18 + L cycles (16 + L before commit 35e6052).
 
 One index a cycle therefore needs 12 + L ≤ 32 for the slowest response,
 that is L ≤ 20 without contention. The figures below come from ``python3
@@ -667,17 +686,17 @@ number, because the waiter mask that travels with the response already names
 the tracker entries that wait for it. The RMW unit reports the entry number
 of each operation in the cycle it takes it, and the tracker sets the done
 bit. The operation carries its own slot and row from there, so the entry is
-no longer needed for the add, which is written six cycles later. The retire
+no longer needed for the add, which is written five cycles later. The retire
 pointer moves over done entries, one a cycle, and each step gives one
 ``coreT_done_valid`` pulse with the entry's last flag. An entry whose
 operation is taken while it is the oldest retires in that same cycle, and
 the lookup can take it again in the next.
 
 ``OCCUPANCY`` is the number of entries in use. It can read 0 while the last
-retired adds are still in the RMW unit, for up to six cycles (seven at
-``LANES`` = 4). A rule that
-needs the adds to be in the scratchpad must wait for an empty tile, not for
-an empty tracker (section Core-side ports).
+retired adds are still in the RMW unit, for up to five cycles (six at
+``LANES`` = 4), from the ``coreT_done_valid`` pulse through the write. A
+rule that needs the adds to be in the scratchpad must wait for an empty
+tile, not for an empty tracker (section Core-side ports).
 
 Fan-out
 -------
@@ -726,7 +745,7 @@ The scratchpad port opens only on an empty tile. The tile is empty when its
 input register, skid buffer and lookup register hold no index, the tracker
 and the response buffer are empty, and the RMW unit is not busy. The RMW
 unit's busy flag is high from the cycle after it takes an operation through
-the cycle of that operation's write (p + 4 to p + 9 in section Tracker round
+the cycle of that operation's write (p + 4 to p + 8 in section Tracker round
 trip). An index retires in the cycle its operation is taken, so in the
 cycles between the last retirement and the last write only the busy flag
 keeps the tile from reading empty. Every rule that waits for an empty tile
@@ -749,24 +768,33 @@ returns its data in c + 4 (``SPM_READ_LATENCY``): input register, two cycles
 in the RMW unit's read path, output register. After the tile's own ``rst_n``
 rises, both readies are first high in its 3rd cycle.
 
-At ``LANES`` = 8 the tile is empty from the 6th cycle after the last
-``coreT_done_valid`` pulse. The scratchpad port's ready is high in the 7th
-cycle after the pulse if ``coreT_spm_valid`` is high by the 4th, and in the
-8th otherwise, which meets the interface's ``READY_RETURN_MAX`` of 8 with no
-cycle to spare (within 3 before commit 5933b16). At ``LANES`` = 4 the second
-pass writes a cycle later, and the ready comes in the 8th or the 9th cycle.
-Counted from the cycle in which the busy flag falls, the ready follows within
-2 cycles in both builds.
+Let the last ``coreT_done_valid`` pulse be in cycle d. At ``LANES`` = 8 the
+last add is written by d + 4, and the tile is empty from d + 5 at the
+latest. The scratchpad port's ready is then high by d + 6 if
+``coreT_spm_valid`` is high by d + 3, and by d + 7 otherwise. At
+``LANES`` = 4 the second pass writes a cycle later, the tile is empty from
+d + 6, and the ready comes by d + 7 or d + 8. So the interface's
+``READY_RETURN_MAX`` of 8 now holds from the last pulse in both builds, with
+one cycle to spare at ``LANES`` = 8 and none at ``LANES`` = 4. Between
+commits 5933b16 and b5c1db6 each figure was one cycle later, so at
+``LANES`` = 4 the ready could come ``READY_RETURN_MAX`` + 1 cycles after the
+pulse. Counted from the cycle in which the busy flag falls, the ready
+follows within 2 cycles in both builds. These figures were measured in a
+simulation of the tile on commit b5c1db6 at both values of ``LANES``.
 
 Read-modify-write and the window
 --------------------------------
 
 Each operation reads its slot (address in cycle 7, data in cycle 9), adds
 the row in two stages (cycles 10 and 11) and writes the sum (cycle 12). The
-add takes two cycles because a single-cycle FP32 add with rounding does not
-fit in 909 ps at SS with scan flops, OCV and the SLVT cap. About 760 ps are
-left after uncertainty, clock-to-output, setup and OCV, and a dual-path
-adder with rounding is 25 to 27 levels, about 1,250 ps in RVT.
+RMW unit takes the operation in cycle 7 and sends its slot to the
+scratchpad's address register in the same cycle. Its control registers are
+named by the plan's cycle numbers, one less than those of section Pipeline,
+so ``valid7`` holds an operation in its cycle 8 and ``valid11`` in the cycle
+of its write. The add takes two cycles because a single-cycle FP32 add with
+rounding does not fit in 909 ps at SS with scan flops, OCV and the SLVT cap.
+About 760 ps are left after uncertainty, clock-to-output, setup and OCV, and
+a dual-path adder with rounding is 25 to 27 levels, about 1,250 ps in RVT.
 
 An operation selected in cycle s writes in cycle s + 6, with the array
 updated at the end of that cycle. A later operation on the same slot
@@ -848,8 +876,8 @@ NaN gives the canonical quiet NaN (0x7FC0_0000, BF16 0x7FC0). The format is
 set per tile by ``CTRL[0]``. A format write is applied only when the tile is
 empty and is otherwise refused, with ``CTRL`` unchanged and ``STATUS[1]``
 set. The tile is empty only once the RMW unit has written its last add, so
-a write that reaches the tile's register up to five cycles after the last
-``coreT_done_valid`` pulse (six at ``LANES`` = 4) is refused too (section
+a write that reaches the tile's register up to four cycles after the last
+``coreT_done_valid`` pulse (five at ``LANES`` = 4) is refused too (section
 Core-side ports). Refusing rather than holding the write keeps the register
 port from waiting on traffic that the core controls. The full rules and
 examples are in the interface document, section Format and arithmetic
@@ -923,7 +951,9 @@ their tiles is free.
 
 The cost is one cycle: the tap moves from cycle 3 to 4 and the write from 11
 to 12, the mesh response credit loop grows from 5 to 6 cycles, and the
-tracker hold grows by one. The cycle model compared the schemes below with
+tracker hold grows by one. The RTL of commit 35e6052 wrote in cycle 13,
+because its RMW unit held one register too many, until commit b5c1db6 took
+it out (section Pipeline). The cycle model compared the schemes below with
 the tile's stage timing and the request path of the time (three seeds,
 GB/s).
 
@@ -1390,8 +1420,8 @@ The minimum length follows from three parts.
 So ``RST_N_MIN`` = 256 + 12 + 4 = 272 cycles (247 ns). Indices accepted
 before the reset never retire, the tracker pointers restart at 0, and the
 core restarts its own count of outstanding indices. The RMW unit's pipeline
-is cleared with the rest, so an index that retired up to five cycles before
-the fall can lose its add (six at ``LANES`` = 4). That is allowed, because
+is cleared with the rest, so an index that retired up to four cycles before
+the fall can lose its add (five at ``LANES`` = 4). That is allowed, because
 the scratchpad contents are not defined after a core reset. After the
 release the logic of the tiles and the top leaves reset within 3 cycles and
 the ready outputs rise within ``RST_EXIT_MAX`` = 8 cycles. A transfer

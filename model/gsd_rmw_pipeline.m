@@ -1,4 +1,4 @@
--- RMW pipeline of one tile, cycle by cycle from fan-out select (cycle 5) to write (cycle 11)
+-- RMW pipeline of one tile, cycle by cycle from fan-out select (cycle 6) to write (cycle 12)
 
 const
   SLOTS: 2;
@@ -40,7 +40,7 @@ type
 var
   scratchpad: array [Slot] of Value;
 
-  -- the operation in each cycle of its pipeline
+  -- the operation in each cycle of its pipeline; the RMW unit takes it at read_request
   select: Stage;
   read_request: Stage;
   array_read: Stage;
@@ -53,7 +53,7 @@ var
   last_write: WriteRecord;
 
   -- adds selected so far, and each slot's value with all of them in. An index retires
-  -- in the cycle its add is at select.
+  -- in the cycle the RMW unit takes its add.
   issued: OpCount;
   expected: array [Slot] of Value;
 
@@ -68,23 +68,22 @@ begin
   undefine stage.expected;
 end;
 
--- The RMW unit's busy flag, cycles 6 to 11
+-- The RMW unit's busy flag, from the cycle after it takes an add through the write (8 to 12)
 function RmwBusy(): boolean;
 begin
-  return read_request.valid | array_read.valid | read_data.valid
-       | add_one.valid | add_two.valid | write.valid;
+  return array_read.valid | read_data.valid | add_one.valid | add_two.valid | write.valid;
 end;
 
 function Busy(): boolean;
 begin
-  return select.valid | RmwBusy();
+  return select.valid | read_request.valid | RmwBusy();
 end;
 
--- The tracker holds the index at select until the end of that cycle, so without the busy
--- flag the tile would read empty from the next cycle on
+-- The tracker holds the index until the end of the cycle in which the RMW unit takes its
+-- add, so without the busy flag the tile would read empty from the next cycle on
 function TileEmpty(): boolean;
 begin
-  return !select.valid & (!EMPTY_WAITS_FOR_RMW | !RmwBusy());
+  return !select.valid & !read_request.valid & (!EMPTY_WAITS_FOR_RMW | !RmwBusy());
 end;
 
 startstate "idle"
@@ -119,15 +118,15 @@ ruleset choice: Choice do
     next_read_data: Stage;
     next_select: Stage;
   begin
-    -- cycle 11: write
+    -- cycle 12: write
     if write.valid then
       assert write.sum = write.expected "write misses or repeats an add of its slot";
     end;
 
-    -- cycle 10: add stage two into the sum register
+    -- cycle 11: add stage two into the sum register
     next_write := add_two;
 
-    -- cycle 9: add stage one, the distance-two sum comes from the sum register
+    -- cycle 10: add stage one, the distance-two sum comes from the sum register
     next_add_two := add_one;
     if add_one.valid then
       if add_one.forward_sum then
@@ -138,7 +137,7 @@ ruleset choice: Choice do
       end;
     end;
 
-    -- cycle 8: read data and window compare, newest match first
+    -- cycle 9: read data and window compare, newest match first
     next_add_one := read_data;
     if read_data.valid then
       next_add_one.forward_sum := false;
@@ -152,13 +151,13 @@ ruleset choice: Choice do
       end;
     end;
 
-    -- cycle 7: array, sees writes of earlier cycles only
+    -- cycle 8: array, sees writes of earlier cycles only
     next_read_data := array_read;
     if array_read.valid then
       next_read_data.operand := scratchpad[array_read.slot];
     end;
 
-    -- cycle 5: fan-out select, op_data captured here
+    -- cycle 6: fan-out select into the op register
     if choice < SLOTS then
       issued := issued + 1;
       expected[choice] := (expected[choice] + issued) % MODULUS;
