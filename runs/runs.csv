@@ -86,3 +86,10 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 085,2026-12-25,tile,signoff,26.7,0.0,5.0,0,0,11147,68.4,whole sign-off of the tile rebuilt on a new machine from commit 25604db: SIGNOFF PASS with the figures of run 058 (runs/084-cluster-eco-extraction.rst)
 086,2026-12-25,cluster,signoff,10.9,,8.1,,,,,sign-off's slack and electrical checks of the run 084 layout: both pass (runs/084-cluster-eco-extraction.rst)
 087,2026-12-25,cluster,signoff,10.9,,8.1,,0,12487,72.4,whole sign-off of the run 084 layout: SIGNOFF OPEN, 29 checks pass, only the half-duplicate goal open; port skew 44.6 ps against 45.45 (runs/084-cluster-eco-extraction.rst)
+088,2026-12-25,tile,bench,,,,,,,,tracker entry done when its op enters the RMW unit (commit 5933b16): half duplicate 277.90 GB/s against the model's 280.1 (runs/088-entry-release.rst)
+089,2026-12-25,tile,bench,,,,,,,,coalescer entry freed when its response is taken (commit 0caa0b1): half duplicate 280.91 GB/s against the model's 280.3 (runs/088-entry-release.rst)
+090,2026-12-25,tile,final,18.0,0.0,6.1,0,0,11171.1,68.6,tile flow on commit 0caa0b1: 66630 cells (runs/088-entry-release.rst)
+091,2026-12-25,tile,signoff,29.5,,5.4,,,11171,68.6,sign-off logic timing and layout groups of run 090: 18 checks pass (runs/088-entry-release.rst)
+092,2026-12-25,cluster,eco,,,,,,,,top on the run 090 tile: the second ECO round stopped at a held net of the reset trunk; fixed by commit aae5985 (runs/088-entry-release.rst)
+093,2026-12-25,cluster,final,6.7,0.0,8.0,0,0,12089.7,70.1,top on the run 090 tile after commit aae5985: port skew 57.8 ps at SS with 178 registers beyond 45.45; 8591 hold buffers (runs/088-entry-release.rst)
+094,2026-12-25,tile,final,12.3,0.0,8.0,0,0,11217.2,68.9,tile flow on commit b5c1db6 (scratchpad read from the accepted op): 66909 cells (runs/088-entry-release.rst)
