@@ -363,15 +363,15 @@ check-floorplan: $(T)/place/gsd_tile.def $(C)/place/gsd_cluster.def
 	python3 scripts/check_floorplan.py gsd_cluster tests/cases/floorplan/good_cluster.def --lef tests/cases/floorplan/tile.lef
 	! python3 scripts/check_floorplan.py gsd_cluster tests/cases/floorplan/bad_cluster.def --lef tests/cases/floorplan/tile.lef
 
-## Equivalence proofs of sign-off's surviving mutants, and two mutants that must fail
+## Equivalence proofs of sign-off's surviving mutants, and three mutants that must fail
 
 # A failing case passes here only with a counterexample (exit 1), not with an undecided proof (exit 2)
 .PHONY: mutant-proofs
 mutant-proofs:
-	python3 tests/mutants/prove_mutants.py add_246_bit0 lane_21_bit6 lane_21_bit22 rsp_buffer_105_valid1
+	python3 tests/mutants/prove_mutants.py add_246_bit0 lane_21_bit6 lane_21_bit22 rsp_buffer_99_valid1
 	status=0; python3 tests/mutants/prove_mutants.py add_243_bit1 || status=$$?; test $$status = 1
 	status=0; python3 tests/mutants/prove_mutants.py lane_21_bit7 || status=$$?; test $$status = 1
-	status=0; python3 tests/mutants/prove_mutants.py rsp_buffer_105_valid0 || status=$$?; test $$status = 1
+	status=0; python3 tests/mutants/prove_mutants.py rsp_buffer_99_valid0 || status=$$?; test $$status = 1
 
 ## Whole rebuild and sign-off, outside CI
 

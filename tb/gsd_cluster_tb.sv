@@ -329,6 +329,13 @@ module gsd_cluster_tb;
   longint rst_rise_cycle = 0;
   bit judging = 1'b0;
 
+  // accesses held back until a tile's last retirement and offered in the cycle after it
+  spm_op_t after_last_q [TILES][$];
+  longint after_last_cycle [TILES];
+  bit after_last_open [TILES];
+  longint after_last_waits = 0;
+  int after_last_longest = 0;
+
   always @(posedge clk) begin : core_side
     bit spm_taken;
     bit idx_taken;
@@ -401,6 +408,14 @@ module gsd_cluster_tb;
           spm_busy_until[t] = e.due;
         end
         last_spm_accept[t] = cycle;
+        if (after_last_open[t]) begin
+          after_last_open[t] = 1'b0;
+          after_last_waits++;
+          if (cycle - after_last_cycle[t] > after_last_longest) after_last_longest = int'(cycle - after_last_cycle[t]);
+          if (cycle - after_last_cycle[t] > READY_RETURN_MAX)
+            fail($sformatf("tile %0d: scratchpad access offered after the last retirement taken %0d cycles after it, over %0d",
+                           t, cycle - after_last_cycle[t], READY_RETURN_MAX));
+        end
       end
 
       // index
@@ -428,6 +443,11 @@ module gsd_cluster_tb;
           rows_held[{3'(t), word[31:0]}] = rows_held[{3'(t), word[31:0]}] - 1;
           retired[t]++;
           last_retire[t] = cycle;
+          if (word[37] && held_q[t].size() == 0 && after_last_q[t].size() > 0) begin
+            while (after_last_q[t].size() > 0) spm_q[t].push_back(after_last_q[t].pop_front());
+            after_last_cycle[t] = cycle;
+            after_last_open[t] = 1'b1;
+          end
         end
       end else if (judging && rst_n === 1'b1 && done_valid[t] === 1'b0 && done_last[t] !== 1'b0) begin
         fail($sformatf("tile %0d: done_last %b with no retirement", t, done_last[t]));
@@ -1072,6 +1092,8 @@ module gsd_cluster_tb;
     for (int t = 0; t < n_tiles; t++) begin
       idx_q[t].delete();
       spm_q[t].delete();
+      after_last_q[t].delete();
+      after_last_open[t] = 1'b0;
       held_q[t].delete();
       read_q[t].delete();
       flush_req[t] = 1'b1;
@@ -1577,12 +1599,12 @@ module gsd_cluster_tb;
   // The cycle model's figures and the ranges the specification expects
   // around them (about 1.5% either way)
   localparam real WORKLOAD_GOAL_GBPS = 280.0;
-  localparam real HALF_DUPLICATE_EXPECTED_GBPS = 271.6;
-  localparam real HALF_DUPLICATE_LOWEST_GBPS = 267.0;
-  localparam real HALF_DUPLICATE_HIGHEST_GBPS = 276.0;
-  localparam real RANDOM_PORT_EXPECTED_GBPS = 247.8;
-  localparam real RANDOM_PORT_LOWEST_GBPS = 244.0;
-  localparam real RANDOM_PORT_HIGHEST_GBPS = 252.0;
+  localparam real HALF_DUPLICATE_EXPECTED_GBPS = 280.3;
+  localparam real HALF_DUPLICATE_LOWEST_GBPS = 276.0;
+  localparam real HALF_DUPLICATE_HIGHEST_GBPS = 284.5;
+  localparam real RANDOM_PORT_EXPECTED_GBPS = 257.1;
+  localparam real RANDOM_PORT_LOWEST_GBPS = 253.0;
+  localparam real RANDOM_PORT_HIGHEST_GBPS = 261.0;
 
   task automatic test_half_duplicate();
     real gbps;
@@ -1815,7 +1837,8 @@ module gsd_cluster_tb;
     wait_quiet(4000);
 
     // repeated tag on tile 3: a copy right behind a response whose fan-out
-    // is still walking eight waiters, then one after the entry is free
+    // is still walking eight waiters, then one after the fan-out is done;
+    // no other row is looked up, so the entry is not allocated again
     set_latency(8'b0000_1000, 30, 0);
     repeat_count[3] = 1;
     repeat_gap = 1;
@@ -1940,6 +1963,86 @@ module gsd_cluster_tb;
     table_rows.delete();
   endtask
 
+  // Slot word of four nonzero BF16 integers. Read as FP32 each lane is a normal number with a
+  // nonzero low half, so an add made in the wrong format cannot give the right bits.
+  function automatic logic [63:0] nonzero_word();
+    logic [63:0] data;
+    int value;
+    for (int e = 0; e < 4; e++) begin
+      value = 1 + int'(rand_below(4));
+      if (rand_below(2) == 0) value = -value;
+      data[16*e +: 16] = bf16_of_integer(real'(value));
+    end
+    return data;
+  endfunction
+
+  // A CTRL[0] write that flips the format, swept twice in steps of one cycle over the last
+  // retirement of eight waiters of one row, from after their last add is written to before the
+  // retirement. The responses wait in the mesh until a cfg_clk edge that fixes when the write can
+  // reach the tile, and are let go a step later each time; the crossing moves each landing by a
+  // cycle or so, hence two sweeps. Whether a write is applied depends on when it crosses, but every
+  // add of the burst must be made in the format held when its index was accepted, and CTRL and
+  // STATUS[1] must agree on the outcome. FP32 rows are random, so that a BF16 add misses the error
+  // bound.
+  localparam int FORMAT_STEPS = 10;
+  localparam int FORMAT_LEAD = 3;
+
+  task automatic probe_format_write();
+    int tile;
+    int last_slot;
+    bit to_bf16;
+    logic [31:0] ctrl;
+    logic [31:0] status;
+    int applied;
+    int refused;
+    applied = 0;
+    refused = 0;
+    set_latency('1, 6, 0);
+    for (int t = 0; t < n_tiles; t++)
+      for (int s = 0; s < n_slots; s++)
+        for (int w = 0; w < n_words; w++) offer_spm(t, 1'b1, s, w, nonzero_word());
+    wait_quiet(1000);
+
+    // each step uses a set of eight slots that no earlier step on its tile has used
+    for (int step = 0; step < 2 * FORMAT_STEPS; step++) begin
+      tile = step % TILES;
+      data_kind[tile] = tile_bf16[tile] ? KIND_BF16_INT : KIND_RANDOM;
+      last_slot = step / TILES;
+      hold_tile[tile] = 1'b1;
+      offer_burst(tile, 0, 8, last_slot);
+      wait_held(tile, 1, 200);
+      to_bf16 = !tile_bf16[tile];
+      @(posedge cfg_clk);
+      fork
+        reg_write_word(tile_reg(tile, TREG_CTRL), {31'h0, to_bf16});
+        begin
+          cycles(FORMAT_LEAD + step % FORMAT_STEPS);
+          release_tile(tile, 1);
+        end
+      join
+      wait_quiet(500);
+
+      reg_read_word(tile_reg(tile, TREG_CTRL), ctrl);
+      reg_read_word(tile_reg(tile, TREG_STATUS), status);
+      if (ctrl === {31'h0, to_bf16} && status === 32'h0) begin
+        applied++;
+        tile_bf16[tile] = to_bf16;
+      end else if (ctrl === {31'h0, !to_bf16} && status === 32'h2) begin
+        refused++;
+        reg_write_word(tile_reg(tile, TREG_STATUS), 32'h2);
+      end else begin
+        fail($sformatf("tile %0d: CTRL %h and STATUS %h after a format write, neither applied nor refused", tile, ctrl,
+                       status));
+      end
+    end
+    drain('1);
+    $display("NOTE format writes around the last retirement: %0d applied, %0d refused", applied, refused);
+    if (applied == 0 || refused == 0)
+      fail($sformatf("format write sweep: %0d applied and %0d refused, so it did not cross the end of the burst", applied,
+                     refused));
+    set_latency('1, 6, 5);
+  endtask
+
   task automatic test_formats();
     power_up();
     $readmemh("tests/cases/fp32_add.hex", fp32_vectors);
@@ -2000,6 +2103,62 @@ module gsd_cluster_tb;
     offer_stream(4, 24, 2, rand32());
     wait_quiet(2000);
     drain(8'b0001_0001);
+
+    // a format write that reaches a tile around its last retirement
+    probe_format_write();
+  endtask
+
+  // A few rows with random slots, then one row with a run of waiters whose slots differ from one
+  // to the next, so that the fan-out issues them in consecutive cycles and the last retirement
+  // comes while up to six of their adds are still on the way to the scratchpad. Only the final
+  // index carries the last flag, and it adds into last_slot.
+  function automatic int burst_slot(int waiters, int i, int last_slot);
+    return (last_slot + 4 * (waiters - 1 - i)) % SLOTS;
+  endfunction
+
+  task automatic offer_burst(int t, int prefix, int waiters, int last_slot);
+    logic [31:0] row;
+    for (int i = 0; i < prefix; i++) offer_index(t, rand32(), int'(rand_below(SLOTS)), 1'b0);
+    row = rand32();
+    for (int i = 0; i < waiters; i++) offer_index(t, row, burst_slot(waiters, i, last_slot), i == waiters - 1);
+  endtask
+
+  // A read or a write of the last index's slot offered in the first cycle after the last
+  // retirement. The read must see every retired add; the write is ordered after them, so a read
+  // behind it returns the written word, and an index after that adds on top of it.
+  task automatic probe_after_last(int round);
+    int waiters [TILES];
+    int last_slot [TILES];
+    int word [TILES];
+    bit write_first [TILES];
+    for (int t = 0; t < n_tiles; t++) begin
+      waiters[t] = (round < 2) ? 1 + t : TILES - t;
+      last_slot[t] = int'(rand_below(SLOTS));
+      word[t] = int'(rand_below(4));
+      write_first[t] = (round + t / 4) % 2 == 1;
+      if (write_first[t]) begin
+        spm_op_t op;
+        op.write = 1'b1;
+        op.addr = {5'(last_slot[t]), 2'(word[t])};
+        op.data = {fp32_of_integer(real'(int'(rand_below(15)) - 7)), fp32_of_integer(real'(int'(rand_below(15)) - 7))};
+        after_last_q[t].push_back(op);
+      end
+      for (int w = 0; w < n_words; w++) begin
+        spm_op_t op;
+        op.write = 1'b0;
+        op.addr = {5'(last_slot[t]), 2'((word[t] + w) % 4)};
+        op.data = '0;
+        after_last_q[t].push_back(op);
+      end
+      offer_burst(t, 2 * round + int'(rand_below(4)), waiters[t], last_slot[t]);
+    end
+    wait_quiet(1000);
+    for (int t = 0; t < n_tiles; t++)
+      if (write_first[t]) begin
+        offer_index(t, rand32(), last_slot[t], 1'b1);
+        offer_spm(t, 1'b0, last_slot[t], word[t], '0);
+      end
+    wait_quiet(500);
   endtask
 
   task automatic test_scratchpad();
@@ -2061,6 +2220,13 @@ module gsd_cluster_tb;
     end
     wait_quiet(3000);
     drain(8'b1111_0000);
+
+    // accesses offered in the first cycle after the last retirement, with its adds still in flight
+    preload('1, PRELOAD_INT);
+    for (int round = 0; round < 4; round++) probe_after_last(round);
+    $display("NOTE accesses held for the last retirement: %0d, taken at most %0d cycles after it", after_last_waits,
+             after_last_longest);
+    drain('1);
     check_counters(8'b0000_0001, 1'b0);
 
     // after a core reset: a write and a read of one word in the first cycles
@@ -2075,6 +2241,35 @@ module gsd_cluster_tb;
       if (last_spm_accept[t] > rst_rise_cycle + RST_EXIT_MAX + 2)
         fail($sformatf("tile %0d: scratchpad accesses offered at the end of the reset taken only in cycle %0d", t,
                        last_spm_accept[t] - rst_rise_cycle));
+  endtask
+
+  // Eight waiters of one row on every tile, the last into slot 0, then rst_n or cfg_rst_n falls
+  // in cycle R + offset, where R is the cycle of tile 0's last retirement. The last add of tile 0
+  // is written in R + 5, so offsets 0 to 5 cover every cycle from the retirement to that write.
+  task automatic reset_after_last(bit core, int offset);
+    longint start;
+    for (int t = 0; t < n_tiles; t++) offer_burst(t, 4, 8, 0);
+    start = cycle;
+    while (!(done_valid[0] === 1'b1 && done_last[0] === 1'b1)) begin
+      @(negedge clk);
+      if (cycle - start > 1000) begin
+        fail("tile 0: no last retirement within 1000 cycles of its burst");
+        report_state();
+        finish_run();
+      end
+    end
+    repeat (offset) @(negedge clk);
+    #(0.01 + real'(rand_below(1000)) / 1000.0 * (clk_low_ns - 0.02));
+    if (core) begin
+      rst_n = 1'b0;
+      core_fall_ns = $realtime;
+      discarded_at_fall = discarded;
+      core_reset_fell();
+      rebase_counters();
+    end else begin
+      cfg_rst_n = 1'b0;
+      cfg_fall_ns = $realtime;
+    end
   endtask
 
   task automatic test_reset_core();
@@ -2222,6 +2417,27 @@ module gsd_cluster_tb;
     wait_quiet(3000);
     check_counters('1, 1'b1);
     drain('1);
+
+    // rst_n in each cycle between tile 0's last retirement and its last write; the scratchpad is then
+    // undefined, but the accesses of the first cycle after the reset and a following run must pass
+    set_latency('1, 6, 0);
+    for (int offset = 0; offset < 6; offset++) begin
+      preload('1, PRELOAD_INT);
+      reset_after_last(1'b1, offset);
+      core_reset_rise();
+      first_cycle_accesses();
+      wait_quiet(500);
+      for (int t = 0; t < n_tiles; t++) offer_spm(t, 1'b0, 0, 0, '0);
+      wait_quiet(500);
+      preload('1, PRELOAD_INT);
+      for (int t = 0; t < n_tiles; t++) offer_stream(t, 12, 2, rand32());
+      wait_quiet(2000);
+      drain('1);
+      reg_expect(tile_reg(offset, TREG_RETIRE_COUNT), 32'(retired[offset] - count_base_retired[offset]),
+                 $sformatf("tile %0d RETIRE_COUNT after a core reset", offset));
+    end
+    check_counters(8'b1100_0000, 1'b1);
+    set_latency('1, 6, 5);
   endtask
 
   // traffic that keeps every tile but tile 7 busy while the register port is reset
@@ -2248,6 +2464,24 @@ module gsd_cluster_tb;
     preload('1, PRELOAD_INT);
     set_latency('1, 6, 5);
     id = cluster_id;
+
+    // cfg_rst_n in each cycle between tile 0's last retirement and its last write; the core side
+    // goes on, so every add lands, and the counters keep their values
+    set_latency('1, 6, 0);
+    for (int offset = 0; offset < 6; offset++) begin
+      reset_after_last(1'b0, offset);
+      cfg_reset_rise();
+      wait_quiet(500);
+      for (int t = 0; t < n_tiles; t++)
+        for (int i = 0; i < 8; i++)
+          for (int w = 0; w < n_words; w++) offer_spm(t, 1'b0, burst_slot(8, i, 0), w, '0);
+      wait_quiet(500);
+      reg_expect(tile_reg(offset, TREG_RETIRE_COUNT), 32'(retired[offset] - count_base_retired[offset]),
+                 $sformatf("tile %0d RETIRE_COUNT after a cfg reset", offset));
+    end
+    check_counters(8'b1100_0000, 1'b0);
+    set_latency('1, 6, 5);
+
     reg_write_word(REG_SCRATCH, 32'h0BAD_CAFE);
     reg_write_word(tile_reg(7, TREG_TABLE_BASE_LO), 32'h0000_1000);
     table_base[7][31:0] = 32'h0000_1000;
@@ -2502,7 +2736,7 @@ module gsd_cluster_tb;
       "formats": begin watchdog_cycles = 60000; test_formats(); end
       "scratchpad": begin watchdog_cycles = 20000; test_scratchpad(); end
       "mixed": begin watchdog_cycles = 30000; test_mixed(); end
-      "reset_core": begin watchdog_cycles = 30000; test_reset_core(); end
+      "reset_core": begin watchdog_cycles = 45000; test_reset_core(); end
       "reset_cfg": begin watchdog_cycles = 30000; test_reset_cfg(); end
       "reset_both": begin watchdog_cycles = 40000; test_reset_both(); end
       default: fail($sformatf("unknown test %s", test_name));
@@ -2548,6 +2782,8 @@ module gsd_cluster_tb;
       spm_reopen[t] = -1;
       idx_reopen[t] = -1;
       held_over_reported[t] = 1'b0;
+      after_last_cycle[t] = -1;
+      after_last_open[t] = 1'b0;
       idx_ready_seen[t] = 0;
       spm_ready_seen[t] = 0;
       tile_requests[t] = 0;

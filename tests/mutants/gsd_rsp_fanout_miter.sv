@@ -19,8 +19,6 @@ module gsd_rsp_fanout_miter (
     logic         rsp_credit;
     logic         arrive_valid;
     logic [4:0]   arrive_entry;
-    logic         free_valid;
-    logic [4:0]   free_entry;
     logic         stale;
     logic         empty;
     logic         op_valid;
@@ -59,8 +57,6 @@ module gsd_rsp_fanout_miter (
     .waiters        (original_waiters),
     .pending        (original_pending),
     .rows           (original_rows),
-    .free_valid     (original.free_valid),
-    .free_entry     (original.free_entry),
     .stale          (original.stale),
     .empty          (original.empty)
   );
@@ -98,8 +94,6 @@ module gsd_rsp_fanout_miter (
     .waiters        (mutant_waiters),
     .pending        (mutant_pending),
     .rows           (mutant_rows),
-    .free_valid     (mutant.free_valid),
-    .free_entry     (mutant.free_entry),
     .stale          (mutant.stale),
     .empty          (mutant.empty)
   );
@@ -128,28 +122,23 @@ module gsd_rsp_fanout_miter (
   (* keep *) logic [4:0]              original_rsp_entry_q;
   (* keep *) logic [255:0]            original_rsp_data_q;
   (* keep *) logic [DEPTH-1:0]        original_valid_q;
-  (* keep *) logic [DEPTH-1:0][4:0]   original_entry_q;
   (* keep *) logic [DEPTH-1:0][31:0]  original_waiter_q;
   (* keep *) logic [DEPTH-1:0][255:0] original_data_q;
   (* keep *) logic [31:0]             original_pending_q;
-  (* keep *) logic [DEPTH-1:0]        original_released_q;
   (* keep *) logic [2:0]              original_credit_owed_q;
   (* keep *) logic [31:0]             original_same_slot_q;
   (* keep *) logic                    mutant_rsp_valid_q;
   (* keep *) logic [4:0]              mutant_rsp_entry_q;
   (* keep *) logic [255:0]            mutant_rsp_data_q;
   (* keep *) logic [DEPTH-1:0]        mutant_valid_q;
-  (* keep *) logic [DEPTH-1:0][4:0]   mutant_entry_q;
   (* keep *) logic [DEPTH-1:0][31:0]  mutant_waiter_q;
   (* keep *) logic [DEPTH-1:0][255:0] mutant_data_q;
   (* keep *) logic [31:0]             mutant_pending_q;
-  (* keep *) logic [DEPTH-1:0]        mutant_released_q;
   (* keep *) logic [2:0]              mutant_credit_owed_q;
   (* keep *) logic [31:0]             mutant_same_slot_q;
 
   // Invariant
-  // Both copies hold the same state, except for the row and coalescer entry of a free buffer entry. The
-  // coalescer entry is still read in the cycle after the release, when it is freed. A buffer entry with
+  // Both copies hold the same state, except for the row of a free buffer entry. A buffer entry with
   // waiters is valid, so the fan-out never reads the row of a free one. The fan-out's op register, the
   // credit and stale flags are compared as outputs.
   logic agree;
@@ -162,17 +151,12 @@ module gsd_rsp_fanout_miter (
          && original_valid_q == mutant_valid_q
          && original_waiter_q == mutant_waiter_q
          && original_pending_q == mutant_pending_q
-         && original_released_q == mutant_released_q
          && original_credit_owed_q == mutant_credit_owed_q
          && original_same_slot_q == mutant_same_slot_q
          && original == mutant;
     waiters_valid = 1'b1;
     for (int buffer = 0; buffer < DEPTH; buffer++) begin
       if (original_valid_q[buffer] && original_data_q[buffer] != mutant_data_q[buffer]) begin
-        agree = 1'b0;
-      end
-      if ((original_valid_q[buffer] || original_released_q[buffer])
-          && original_entry_q[buffer] != mutant_entry_q[buffer]) begin
         agree = 1'b0;
       end
       if (original_waiter_q[buffer] != 32'd0 && !original_valid_q[buffer]) begin

@@ -23,43 +23,22 @@ MUTANTS = {
     "lane_21_bit6": ("rtl/gsd_lane.sv", 21, "fmt_bf16 ? addend_a : 32'd0", 6, "gsd_lane_miter"),
     "lane_21_bit22": ("rtl/gsd_lane.sv", 21, "fmt_bf16 ? addend_a : 32'd0", 22, "gsd_lane_miter"),
 
-    "rsp_buffer_105_valid1": ("rtl/gsd_rsp_buffer.sv", 105, "rsp_valid_q && write_select[buffer]",
-                              ("rsp_valid_q", 1), "gsd_rsp_fanout_miter"),
-    # undecided within the time limit, so left out of make mutant-proofs
-    "tile_125_busy0": ("rtl/gsd_tile.sv", 125, "tracker_empty && buffer_empty && !rmw_busy",
-                       ("rmw_busy", 0), "gsd_tile_busy_miter"),
+    "rsp_buffer_99_valid1": ("rtl/gsd_rsp_buffer.sv", 99, "rsp_valid_q && write_select[buffer]",
+                             ("rsp_valid_q", 1), "gsd_rsp_fanout_miter"),
 
     # not equivalent, so each must end in a counterexample
     "add_243_bit1": ("rtl/gsd_lane_add.sv", 243, "s2_big_exp + 8'd1", 1, "gsd_lane_add_miter"),
     "lane_21_bit7": ("rtl/gsd_lane.sv", 21, "fmt_bf16 ? addend_a : 32'd0", 7, "gsd_lane_miter"),
-    "rsp_buffer_105_valid0": ("rtl/gsd_rsp_buffer.sv", 105, "rsp_valid_q && write_select[buffer]",
-                              ("rsp_valid_q", 0), "gsd_rsp_fanout_miter"),
-    "tile_125_tracker1": ("rtl/gsd_tile.sv", 125, "tracker_empty && buffer_empty && !rmw_busy",
-                          ("tracker_empty", 1), "gsd_tile_busy_miter"),
+    "rsp_buffer_99_valid0": ("rtl/gsd_rsp_buffer.sv", 99, "rsp_valid_q && write_select[buffer]",
+                             ("rsp_valid_q", 0), "gsd_rsp_fanout_miter"),
 }
 
 # Registers of the buffer and fan-out that the response miter reads, by instance
-BUFFER_REGISTERS = ["rsp_valid_q", "rsp_entry_q", "rsp_data_q", "valid_q", "entry_q", "waiter_q", "data_q",
-                    "pending_q", "released_q", "credit_owed_q"]
+BUFFER_REGISTERS = ["rsp_valid_q", "rsp_entry_q", "rsp_data_q", "valid_q", "waiter_q", "data_q", "pending_q",
+                    "credit_owed_q"]
 RSP_FANOUT_PROBES = [(f"{copy}_{register}", f"u_{copy}_buffer.{register}")
                      for copy in ["original", "mutant"] for register in BUFFER_REGISTERS]
 RSP_FANOUT_PROBES += [(f"{copy}_same_slot_q", f"u_{copy}_fanout.same_slot_q") for copy in ["original", "mutant"]]
-
-# Registers of the tile's units that the tile miter reads
-TILE_PROBES = [(f"tracker_{register}", f"u_tracker.{register}")
-               for register in ["valid_q", "done_q", "head_q", "tail_q", "count_q"]]
-TILE_PROBES += [(f"coalescer_{register}", f"u_coalescer.{register}")
-                for register in ["busy_q", "waiting_q", "row_q", "mask_q"]]
-TILE_PROBES += [(f"buffer_{register}", f"u_rsp_buffer.{register}")
-                for register in ["valid_q", "entry_q", "waiter_q", "pending_q", "released_q"]]
-TILE_PROBES += [(f"rmw_{register}{stage}", f"u_rmw.{register}{stage}")
-                for register in ["valid", "entry"] for stage in range(6, 12)]
-TILE_PROBES += [("rmw_busy_q", "u_rmw.busy_q")]
-# The RMW unit's clock gates take the testbench's model of the cell. The datapath that they clock is
-# outside what the miter checks, so it drops out of the proof.
-TILE_UNITS = ["rtl/gsd_coalescer.sv", "rtl/gsd_tracker.sv", "rtl/gsd_rsp_buffer.sv", "rtl/gsd_fanout.sv",
-              "rtl/gsd_rmw.sv", "rtl/gsd_spm.sv", "rtl/gsd_clock_gate.sv", "rtl/gsd_lane.sv",
-              "rtl/gsd_lane_half.sv", "rtl/gsd_lane_add.sv", "tb/cells/icg_model.sv"]
 
 # RTL under each miter, the assertions that the miter holds, the miter's wires that the script drives from
 # registers of the flattened copies, and whether the RTL is read by the slang frontend
@@ -67,12 +46,7 @@ MITERS = {
     "gsd_lane_add_miter": (["rtl/gsd_lane_add.sv"], 1, [], False),
     "gsd_lane_miter": (["rtl/gsd_lane_add.sv", "rtl/gsd_lane_half.sv", "rtl/gsd_lane.sv"], 2, [], False),
     "gsd_rsp_fanout_miter": (["rtl/gsd_rsp_buffer.sv", "rtl/gsd_fanout.sv"], 1, RSP_FANOUT_PROBES, True),
-    "gsd_tile_busy_miter": (TILE_UNITS, 1, TILE_PROBES, True),
 }
-
-# Miters that take the original and mutated statement of the mutant's line rather than the mutated module,
-# because the module is the whole tile
-STATEMENT_MITERS = ["gsd_tile_busy_miter"]
 
 TOOLS = ["sby", "yosys", "yosys-abc", "yosys-smtbmc", "z3"]
 
@@ -115,18 +89,6 @@ def write_mutant(name, case_dir):
 
     description = f"{source}:{line} '{mutated}'"
 
-    # a statement miter gets the assignment on the line twice, its target renamed for each copy
-    if MUTANTS[name][4] in STATEMENT_MITERS:
-        original_line = (ROOT / source).read_text().splitlines()[line - 1]
-        mutated_line = text.splitlines()[line - 1]
-        statements = []
-        for copy, statement in [("original", original_line), ("mutant", mutated_line)]:
-            assignment = once(r"^\s*assign (\w+) = (.+);\s*$", statement, f"{source}:{line}: an assignment")
-            statements.append(f"assign {copy}_{assignment.group(1)} = {assignment.group(2)};")
-        path = case_dir / "mutated_line.svh"
-        path.write_text("\n".join(statements) + "\n")
-        return path, description
-
     header = once(rf"^module {module}\b", text, f"{source}: 'module {module}'")
     text = text[:header.start()] + f"module {module}_mutant" + text[header.end():]
 
@@ -138,12 +100,8 @@ def write_mutant(name, case_dir):
 def write_sby(name, case_dir, mutant):
     miter = MUTANTS[name][4]
     sources, asserts, probes, slang = MITERS[miter]
-    rtl = [ROOT / source for source in sources]
-    if miter in STATEMENT_MITERS:
-        files = rtl + [HERE / f"{miter}.sv", mutant]
-    else:
-        rtl.append(mutant)
-        files = rtl + [HERE / f"{miter}.sv"]
+    rtl = [ROOT / source for source in sources] + [mutant]
+    files = rtl + [HERE / f"{miter}.sv"]
 
     # A counterexample is replayed on z3 rather than the default Yices, which gives wrong answers
     # on some wide sums. The built-in reader cannot parse some of the tile's RTL, which is read by the
