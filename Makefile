@@ -380,3 +380,97 @@ signoff: final-tile slvt-tile views-tile image-tile final-cluster image-cluster 
 	signoff run signoff/gsd_cluster.toml
 	$(MAKE) -f scripts/analysis.mk flat-timing clock-report ir-maps
 	$(MAKE) scan-flush-tile scan-flush-cluster VERIFY_TILE_STAGE=final VERIFY_CLUSTER_STAGE=final
+
+## Hand-off views of both levels for the chip team, into one folder
+
+# The hand-off reads the final layouts, the tile's views and both sign-off runs, and never makes
+# them, since a prerequisite on them would let make rebuild a flow stage: run make signoff first.
+# Content stamps redo a step when what it read changes. HANDOFF_RUN and HANDOFF_TILE_RUN name the
+# sign-off runs of the cluster and the tile for the manifest (runs/runs.csv).
+.PHONY: handoff handoff-copies handoff-views handoff-sdc handoff-ir
+HANDOFF_RUN ?= unrecorded
+HANDOFF_TILE_RUN ?= unrecorded
+H := build/handoff
+HANDOFF_LEVELS := gsd_tile gsd_cluster
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+
+# Files taken as they are, each as hand-off name=source: the GDS and the tile's views from the
+# flow, and the netlists, parasitics and timing reports of the sign-off runs. The sign-off
+# extraction is the one that sign-off timed, so it is handed over rather than the flow's.
+HANDOFF_COPIES := gsd_tile.gds=$(T)/final/gsd_tile.gds gsd_cluster.gds=$(C)/final/gsd_cluster.gds \
+	gsd_tile.lef=$(T)/views/gsd_tile.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),gsd_tile_$(corner).lib=$(T)/views/gsd_tile_$(corner).lib) \
+	$(foreach top,$(HANDOFF_LEVELS),$(top).v=build/signoff/$(top)/layout/final.v \
+		$(foreach corner,$(HANDOFF_CORNERS),$(top)_$(corner).spef=build/signoff/$(top)/parasitics/$(corner).spef \
+			$(foreach mode,$(HANDOFF_MODES),$(foreach check,setup hold,\
+				timing/$(top)_$(mode)_$(corner)_$(check).rpt=build/signoff/$(top)/timing/$(mode)/$(corner)/$(check).rpt))))
+handoff_copied := $(foreach pair,$(HANDOFF_COPIES),$(H)/$(firstword $(subst =, ,$(pair))))
+
+$(H)/work/copies.sha: FORCE
+	$(call stamp,$@,$(foreach pair,$(HANDOFF_COPIES),$(lastword $(subst =, ,$(pair)))),)
+
+$(handoff_copied) &: $(H)/work/copies.sha
+	mkdir -p $(H)/timing
+	for pair in $(HANDOFF_COPIES); do cp $${pair#*=} $(H)/$${pair%%=*}; done
+
+# The cluster's abstract from its final layout with the tiles' views, one corner a session. The
+# constraints are the flow's without set_driving_cell, because the chip's cells drive the ports
+# and a driver in the constraints is counted into every arc of the model.
+handoff_cluster_views := $(H)/gsd_cluster.lef $(foreach corner,$(HANDOFF_CORNERS),$(H)/gsd_cluster_$(corner).lib)
+
+$(H)/work/cluster_views.sha: FORCE
+	$(call stamp,$@,$(C)/final/gsd_cluster.odb $(CLUSTER_SDC) flow/common/libraries.tcl flow/cluster/views.tcl,)
+
+$(handoff_cluster_views) &: $(H)/work/cluster_views.sha $(filter %.lib %.spef,$(handoff_copied))
+	mkdir -p $(H)/logs
+	grep -v '^set_driving_cell' $(CLUSTER_SDC) > $(H)/work/gsd_cluster_views.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+		CORNER=$$corner SDC=$(H)/work/gsd_cluster_views.sdc VIEWS=$(H) TILE_LIB=$(H)/gsd_tile_CORNER.lib \
+			SPEF=$(H)/gsd_cluster_$$corner.spef $(call layout,flow/cluster/views.tcl) > $(H)/logs/gsd_cluster_views_$$corner.log; \
+	done
+
+# Standalone constraints of each mode at each corner, written on the netlist, parasitics and
+# libraries that sign-off timed, then read back alone: every endpoint's setup and hold slack
+# must come out as with the project's own constraints. $(call handoff_sdc,TOP,MODE,CORNER,EXTRA_INPUTS)
+define handoff_sdc
+$(H)/$(1)_$(2)_$(3).sdc: $(H)/$(1).v $(H)/$(1)_$(3).spef $(4) constraints/$(1).sdc constraints/$(1)_$(2).sdc \
+		flow/common/libraries.tcl flow/common/standalone_sdc.tcl
+	mkdir -p $(H)/work $(H)/logs
+	TOP=$(1) MODE=$(2) CORNER=$(3) NETLIST=$(H)/$(1).v SPEF=$(H)/$(1)_$(3).spef SDC_OUT=$$@ SLACKS=$(H)/work/$(1)_$(2)_$(3).slacks \
+		LIBERTY_COPIES=build/signoff/$(1)/liberty EXTRA_LEF="$(filter %.lef,$(4))" EXTRA_LIB="$(filter %.lib,$(4))" STEP=write \
+		$$(call open_layout,flow/common/standalone_sdc.tcl) > $(H)/logs/$(1)_$(2)_$(3)_sdc.log
+	TOP=$(1) MODE=$(2) CORNER=$(3) NETLIST=$(H)/$(1).v SPEF=$(H)/$(1)_$(3).spef SDC_OUT=$$@ SLACKS=$(H)/work/$(1)_$(2)_$(3).slacks \
+		LIBERTY_COPIES=build/signoff/$(1)/liberty EXTRA_LEF="$(filter %.lef,$(4))" EXTRA_LIB="$(filter %.lib,$(4))" STEP=check \
+		$$(call open_layout,flow/common/standalone_sdc.tcl) > $(H)/logs/$(1)_$(2)_$(3)_sdc_check.log
+	grep -h 'endpoint slacks' $(H)/logs/$(1)_$(2)_$(3)_sdc_check.log
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_sdc,gsd_tile,$(mode),$(corner),))\
+	$(eval $(call handoff_sdc,gsd_cluster,$(mode),$(corner),$(H)/gsd_tile.lef $(H)/gsd_tile_$(corner).lib))))
+handoff_sdc_files := $(foreach top,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(H)/$(top)_$(mode)_$(corner).sdc)))
+
+# IR maps and table of both sign-off runs at the virus load. A level over its share makes the
+# script fail after it has written the table, which records the miss, and the hand-off goes on;
+# a map it could not draw is missing, which the manifest fails on.
+handoff_ir := $(foreach level,tile cluster,$(foreach rail,VDD VSS,$(H)/ir/ir_$(level)_$(rail).png)) $(H)/ir/ir_drop.txt
+
+$(H)/work/ir.sha: FORCE
+	$(call stamp,$@,scripts/ir_maps.py $(wildcard $(foreach top,$(HANDOFF_LEVELS),build/signoff/$(top)/report.json \
+		build/signoff/$(top)/ir/*.voltage.csv build/signoff/$(top)/power/instances.tsv)),)
+
+$(handoff_ir) &: $(H)/work/ir.sha
+	@python3 -c 'import matplotlib' 2>/dev/null || { echo "installing matplotlib for the maps"; python3 -m pip install --quiet matplotlib; }
+	mkdir -p $(H)/logs
+	rm -f $(handoff_ir)
+	python3 scripts/ir_maps.py --images $(H)/ir --table $(H)/ir/ir_drop.txt > $(H)/logs/ir_maps.log || grep -h '^FAIL' $(H)/logs/ir_maps.log
+	grep -h '^PASS\|^FAIL' $(H)/logs/ir_maps.log
+
+handoff-copies: $(handoff_copied)
+handoff-views: $(handoff_cluster_views)
+handoff-sdc: $(handoff_sdc_files)
+handoff-ir: $(handoff_ir)
+
+handoff: $(handoff_copied) $(handoff_cluster_views) $(handoff_sdc_files) $(handoff_ir)
+	python3 scripts/handoff_manifest.py $(H) --run $(HANDOFF_RUN) --tile-run $(HANDOFF_TILE_RUN)

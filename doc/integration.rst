@@ -12,47 +12,68 @@ specification.
 Outline and pins
 ----------------
 
+The cluster is a hard block of 564.948 × 327.780 µm (1.72:1), with eight
+tiles of 129.06 µm square inside. The outline was fixed at RTL freeze (the
+plan's 482 × 268 µm at 1.8:1 assumed 37,000 cells a tile). Every pin touches
+the die edge, and the LEF of the hand-off holds its exact shape. Coordinates
+below are from the southwest corner of the die.
+
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 25 45
 
-   * - item
-     - value
-   * - outline
-     - 564.948 × 327.780 µm (1.72:1), with the tile at 129.06 µm square;
-       fixed at RTL freeze (the plan's 482 × 268 µm at 1.8:1 assumed
-       37,000 cells a tile)
-   * - mesh ports 0 and 1
-     - west edge, along the central band, on M2, M4 and M6
-   * - mesh ports 2 and 3
-     - east edge, along the central band, on M2, M4 and M6
-   * - core side of tiles 0 to 3
-     - south edge, at each tile's column (tile t at column t mod 4, west to
-       east)
-   * - core side of tiles 4 to 7
-     - north edge, at each tile's column
-   * - register port, ``clk``, ``cfg_clk``, resets, test
-     - southwest corner
-   * - routing layers
-     - the cluster routes signals up to M7; M8 and M9 carry power only, and
-       the chip routes no signal over the cluster
+   * - pins
+     - edge and layers
+     - place
+   * - mesh port 0, port 1
+     - west, M2, M4 and M6 in turn
+     - y = 131.0 to 163.4 µm and 164.5 to 196.9 µm, beside the central
+       band; 396 pins a port
+   * - mesh port 2, port 3
+     - east, M2, M4 and M6 in turn
+     - the same heights as ports 0 and 1
+   * - core side of tile t, t = 0 to 3
+     - south, M3 and M5
+     - each pin at the x of the tile pin that it feeds, x = 12.3 to
+       136.7 µm for tile 0 and 138.672 µm further east for each next tile;
+       207 pins a tile
+   * - core side of tile t, t = 4 to 7
+     - north, M3 and M5
+     - the same columns as tiles t − 4
+   * - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``test_mode``,
+       ``scan_en``
+     - west, M4 and M6
+     - y = 2.1 to 3.2 µm, ``clk`` lowest (y = 2.12 µm, M4)
+   * - register port, scan data
+     - west, M4 and M6
+     - y = 3.3 to 33.3 µm
+   * - signal routing
+     - M1 to M7
+     - M8 and M9 carry power only, and the chip routes no signal over the
+       cluster
 
 Port timing
 -----------
+
+Each budget below is the delay outside the cluster, counted from the mean
+arrival of its clock at the top's registers, which are balanced to the
+tiles' registers (section Clocks).
 
 .. list-table::
    :header-rows: 1
    :widths: 35 65
 
    * - ports
-     - budget assumed at the cluster boundary
+     - budget at the cluster boundary
    * - ``mesh*``
-     - 360 ps input and output delay on ``clk``; the routers abut and
+     - 360 ps input and output delay on ``clk``, since the routers abut and
        register at their edge
    * - ``core*``
      - 450 ps input and output delay on ``clk``
    * - ``reg_*``
      - 4.5 ns input and output delay on ``cfg_clk``
+   * - ``scan_in``, ``scan_out``
+     - 180 ps (2 ns for chain 35 on ``cfg_clk``)
    * - ``rst_n``, ``cfg_rst_n``
      - asynchronous assertion, at the pin within 180 ps of the clock edge at
        the ``clk`` or ``cfg_clk`` pin; release timed by the cluster's own
@@ -61,16 +82,51 @@ Port timing
    * - ``scan_en``, ``test_mode``
      - static in functional operation
 
+Every hold budget is 0 ps. The constraints load each output with 5 fF
+(10 fF on the register port) and drive each input from a BUFx2 cell. The
+standalone constraints of the hand-off write each budget from the clock pin,
+with the arrival of the clock at that corner added in as a number, so the
+chip can time the block without the project's scripts.
+
 Clocks
 ------
 
-``clk`` (909 ps) enters at the southwest corner from the chip spine.
-Insertion delay from the ``clk`` pin to the registers of the farthest tile
-(northeast) is at most 650 ps, to match the neighbouring clusters, and skew
-across the tiles' registers is at most 120 ps. The top's registers are
-balanced to the tiles' registers. ``cfg_clk`` (10 ns) is asynchronous to
-``clk`` and needs no phase relation to it. Both clocks must run during reset.
-In scan shift both run at 10 ns.
+``clk`` (909 ps) enters at the southwest corner from the chip spine. The
+chip must budget the cluster's insertion from the ``clk`` pin to its
+registers, which is limited to 650 ps to match the neighbouring clusters,
+and skew across the tiles' registers is limited to 120 ps. The mean arrival
+at the top's registers below is the one that the port budgets count from.
+``cfg_clk`` (10 ns) is asynchronous to ``clk`` and needs no phase relation to
+it. Both clocks must run during reset. In scan shift both run at 10 ns.
+
+.. list-table:: Clock arrival at the registers (routed top of sign-off run 087 with the tiles of run 085)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - ``clk``, mean arrival at the top's registers
+     - 562.1 ps
+     - 455.5 ps
+     - 399.4 ps
+   * - ``clk``, largest insertion to a register
+     - 606.6 ps
+     -
+     -
+   * - ``clk``, skew across the tiles' registers
+     - 44.6 ps
+     -
+     -
+   * - ``cfg_clk``, mean arrival at the top's registers
+     - 243.0 ps
+     - 200.0 ps
+     - 177.4 ps
+
+The Liberty views give the insertion of each clock at each corner as its
+minimum and maximum clock tree path, from which the chip's tree builder can
+balance the cluster against its neighbours.
 
 Link reset
 ----------
@@ -139,14 +195,14 @@ model keeps all of them.
    * - static table
      - the table rows do not change while indices for them are in flight
 
-A tile holds a tracker entry for 18 + L cycles without contention, and it
-has 32. The bound L ≤ 11 leaves the rest for queueing when the mesh is busy.
-In the cycle model the workload run keeps 281.2 GB/s or more up to L = 13
-and falls to 279.1 GB/s, below its goal, at L = 14. With a fixed L above 14
-each tile runs at 32 / (18 + L) of its peak, so the cluster gives 281.6 × 32
-/ (18 + L) GB/s, for example 237.1 GB/s at L = 20. Requests spread over all
-four ports, and the mesh must carry four requests and four responses a cycle
-for the full rate at half duplicates.
+Each tile has 32 tracker entries, and an entry is held from the index's
+lookup until its operation enters the read-modify-write unit, so a tile
+keeps one index a cycle only while the slowest round trip stays within the
+bound. The specification, section Tracker round trip, gives the hold time in
+terms of L, the rate that a tile keeps at a longer L, and the margin that
+the bound leaves for queueing in a busy mesh. Requests spread over all four
+ports, and the mesh must carry four requests and four responses a cycle for
+the full rate at half duplicates.
 
 Register port
 -------------
@@ -160,12 +216,51 @@ is low. An access takes about 5 and at most 8 ``cfg_clk`` cycles each way.
 Power
 -----
 
-Power enters through bumps on a 50 µm pitch over the whole cluster,
-alternating VDD and VSS, 77 in all (11 by 7). Each bump lands on the
-cluster's M9 straps of its own net. Static IR drop inside the cluster stays within 3%
-of the supply per rail at 1.25 times the power-virus power (0.5% in a tile
-and 1.9% in the top at the virus power), measured from the bumps as ideal
-feed points. The package and the chip's bump grid are outside this budget.
+The cluster has one supply, VDD, and its ground, VSS. Its views are written
+at 0.63 V (SS, 100 °C), 0.70 V (TT, 25 °C) and 0.77 V (FF, 0 °C).
+
+Power enters through 77 bumps on a 50 µm grid, 11 columns by 7 rows centred
+on the die, so the southwest bump sits at (32.474, 13.890) µm. VDD and VSS
+alternate like a chessboard, with VDD where the column and row numbers add
+up to an even number, which makes the southwest bump VDD (39 VDD and 38 VSS
+bumps). Each bump has a 16 µm pad that lands on the cluster's M9 straps of
+its own net under the pad, and the chip's bump grid must match these
+places.
+
+.. list-table:: Power and static drop at the power-virus load (sign-off runs 085 and 087, TT)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - level
+     - power
+     - VDD drop
+     - VSS drop
+   * - one tile (limit 0.5%)
+     - 29.7 mW
+     - 0.189%
+     - 0.182%
+   * - top (limit 1.9%)
+     - 37.8 mW
+     - 1.527%
+     - 1.201%
+   * - cluster, eight tiles and the top
+     - 275.6 mW
+     - 1.716%
+     - 1.383%
+   * - cluster at 1.25 times the load (limit 3%)
+     -
+     - 2.145%
+     - 1.728%
+
+Drop is measured from the bumps as ideal feed points. The limits give the
+whole 3% at 1.25 times the virus power to the cluster, 0.5% to a tile and
+1.9% to the top at the virus power itself, because the levels' drops add.
+The drop in the package, the bumps and the chip's supply to them therefore
+comes on top of the cluster's 3%, and it is the chip's to budget. Where the
+chip counts 3% from its own supply to the cluster's cells, its grid can take
+only what the cluster leaves unused: 0.85% on VDD and 1.27% on VSS at 1.25
+times the virus power. The IR maps of the hand-off show where the drop
+lies.
 
 Test
 ----
@@ -180,28 +275,101 @@ functional operation ``scan_en`` and ``test_mode`` are held low.
 Hand-off views
 --------------
 
-The Makefile builds every view from the repository's own checkout.
+``make handoff`` writes every view of both levels into ``build/handoff``
+from the final layouts and the sign-off runs, which it reads and never
+rebuilds (``make signoff`` comes first). ``HANDOFF_RUN`` and
+``HANDOFF_TILE_RUN`` name the sign-off runs of the cluster and the tile, and
+``MANIFEST.txt`` lists every file with its size, its SHA-256 digest and the
+stage and run that made it. The manifest is not written, and the make fails,
+while any of the files is missing or empty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 30 70
 
-   * - view
+   * - files
      - content
-   * - GDS
-     - ``gsd_cluster`` with the eight tiles merged, and ``gsd_tile``
-   * - LEF
-     - abstracts of ``gsd_cluster`` and ``gsd_tile`` (pins, blockages, power
-       pins on M9 and M6)
-   * - Liberty
-     - timing models of ``gsd_cluster`` and ``gsd_tile`` per corner (SS,
-       FF and TT), each written in a session of its own
-   * - netlist
-     - routed Verilog netlists of both levels, scan stitched
-   * - SPEF
-     - extracted parasitics of both levels per corner
-   * - SDC
-     - constraints of both levels for the functional and the shift mode
+   * - ``gsd_tile.gds``, ``gsd_cluster.gds``
+     - the final layouts, merged with the cells' layouts, and the cluster
+       with its tiles
+   * - ``gsd_tile.lef``, ``gsd_cluster.lef``
+     - abstracts with every pin and the occupied layers blocked; the tile's
+       supply pins are its M6 straps and the cluster's its M9 straps
+   * - ``gsd_*_{SS,TT,FF}.lib``
+     - timing models of each level at each corner, each written in a
+       session of its own from the routed layout with the tree propagated;
+       the cluster's reads the tile's model of the same corner
+   * - ``gsd_tile.v``, ``gsd_cluster.v``
+     - the routed netlists as sign-off timed them, without fill, decap and
+       tap cells and without supply pins
+   * - ``gsd_*_{SS,TT,FF}.spef``
+     - sign-off's extraction of the final layouts; the kit has one set of
+       extraction rules, so the three corners' files are the same
+   * - ``gsd_*_{func,shift}_{SS,TT,FF}.sdc``
+     - standalone constraints of each mode at each corner (below)
+   * - ``ir/``
+     - the IR maps of each level and rail at the virus load, and the table
+       of worst drops and hot spots
+   * - ``timing/``
+     - sign-off's setup and hold reports of each level, mode and corner,
+       with the worst paths of each path group
 
-Figures that rest on an abstract of the tile are marked as such in the
-timing reports that come with the views.
+The standalone constraints are the project's constraints of the mode, with
+every port budget that counts from the mean clock arrival written from the
+clock pin instead: the late arrival at that corner is added to an input
+delay and taken from an output delay for setup, and the early arrival for
+hold. The file's head gives the arrivals that it uses and the register they
+were read at. The numbers hold for one layout and one corner, which is why
+each corner has a file of its own. ``make handoff`` reads each file back
+alone on the handed-over netlist and parasitics and fails unless every
+endpoint's setup and hold slack equals the slack under the project's own
+constraints to 0.01 ps. Sign-off times the shift mode with clock-gate models
+whose clock arcs carry no enable condition, and so do these checks. With the
+kit's own models OpenSTA passes no clock edge through a gate whose SE input
+is held at 1, and the registers behind it go untimed in shift.
+
+The timing models hold the setup and hold checks of every input against its
+clock, the clock-to-output delay of every output, the minimum period and
+pulse width of each clock, its insertion as minimum and maximum clock tree
+paths, and pin capacitances and transition limits. They are written without
+a driving cell on the inputs, since the chip's own cells drive them. They
+also hold combinational arcs from ``rst_n``, ``cfg_rst_n`` and ``test_mode``
+to the handshake outputs, which sign-off does not time (the reset assertion
+is asynchronous by design, and ``test_mode`` is static), because the model
+writer leaves out path exceptions with ``-through`` or ``-to``. Those arcs
+can only make the chip's timing tighter. The models carry no power, no
+paths inside the block and no signal integrity, and the cluster's model
+stands for the tiles by their own models.
+
+Sign-off
+--------
+
+The views come from the layouts that sign-off checked: the tile in run 085
+and the cluster, with the tile's views in it, in run 087.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - state
+   * - tile
+     - SIGNOFF PASS: setup and hold in both modes at SS, TT and FF, clocks
+       and port skew, electrical rules, static drop, DRC and LVS
+   * - cluster
+     - SIGNOFF OPEN: every check passes (setup +10.9 ps at SS, hold +8.1 ps
+       at FF) except the project's own goal of 280 GB/s at exactly half
+       duplicates, which measured 271.14 GB/s
+   * - both levels flat
+     - setup at SS and hold at FF met in both modes, by the project's own
+       flat timing script on the netlists and parasitics of both runs
+   * - not checked
+     - antenna rules (sign-off has none for this kit), DRC beyond the kit's
+       rules in the flow, signal integrity, electromigration, and the chip's
+       own package and bumps
+
+The RTL has changed since these layouts. A tracker entry is now released
+when its operation enters the read-modify-write unit, and a coalescer entry
+when its response arrives, to reach the half-duplicate goal. Neither change
+touches a port, but the views, clock figures, power and drop above describe
+the layout of the earlier RTL until the new one is signed off.
