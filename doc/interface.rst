@@ -409,8 +409,10 @@ these holds:
 Every accepted index retires exactly once. Retirement is reported by one
 cycle of ``coreT_done_valid`` with ``coreT_done_last`` equal to the index's
 last flag, in the order in which the indices were accepted. There is at
-most one retirement a cycle and no backpressure. The last flag has no other
-effect in the tile. ``RETIRE_COUNT`` counts the pulses.
+most one retirement a cycle and no backpressure. ``coreT_done_last`` is low
+in every cycle in which ``coreT_done_valid`` is low while ``rst_n`` is high.
+The last flag has no other effect in the tile. ``RETIRE_COUNT`` counts the
+pulses.
 
 An index retires once the tile has taken its add into the read-modify-write
 pipeline, before the add is written to the scratchpad. The write comes at
@@ -424,6 +426,13 @@ Without contention an index accepted in cycle a retires with
 ``coreT_done_valid`` in cycle a + 14 + L, where L is the mesh round trip
 outside the cluster (see the specification, section Tracker round trip).
 The interface guarantees order and exactly-once retirement, not a latency.
+
+Nor does it guarantee one retirement a cycle. Two adds into one slot are
+never started in consecutive cycles (the specification, section
+Throughput), so a stream whose indices all name one slot retires at most one
+index every two cycles. At ``LANES`` = 8 such a tile gives 0.5 index a
+cycle, 17.6 GB/s instead of 35.2 GB/s. Adds into other slots fill the gaps,
+so a stream that mixes slots is not held to that rate.
 
 Up to five accepted indices wait ahead of the tracker, in the input
 register, the three-entry skid buffer and the lookup register. A tile
@@ -610,12 +619,13 @@ Meeting of requests on one address or resource
      - Dropped in the tile. The scratchpad and the tracker are unchanged, the
        receive-buffer and response-buffer credits are returned, tile
        ``STATUS[0]`` is set and ``STALE_COUNT`` increments. An entry is
-       waiting from its request until its response is in the tile's
-       response register, and is free from the next cycle. A repeat that
-       arrives later is dropped unless a miss has allocated the entry again
-       in the meantime. A repeated response that arrives after its entry has
-       been allocated again cannot be told apart from the new row, which is
-       why the mesh must deliver exactly once.
+       waiting from the cycle after the lookup that allocates it (cycle
+       a + 3 for an index accepted in cycle a that does not wait) until its
+       response is in the tile's response register, and is free from the
+       next cycle. A repeat that arrives later is dropped unless a miss has
+       allocated the entry again in the meantime. A repeated response that
+       arrives after its entry has been allocated again cannot be told apart
+       from the new row, which is why the mesh must deliver exactly once.
    * - requests from several tiles for the mesh ports
      - Any tile's request can leave by any port with a credit. Tiles are
        served round robin. A tile's request at the head of its queue is
@@ -898,8 +908,8 @@ The minimum lengths are derived in the specification, section Resets.
      - as ``rst_n`` alone
    * - core side
      - ``idx_ready``, ``spm_ready``, ``done_valid`` and ``spm_rvalid`` low
-       (asynchronously); inputs ignored; all held indices lost without
-       retirement
+       (asynchronously), ``done_last`` not defined; inputs ignored; all held
+       indices lost without retirement
      - unaffected
      - as ``rst_n`` alone
    * - register port

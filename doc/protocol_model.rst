@@ -17,16 +17,17 @@ Message model
 The core offers an index (a row) whenever the tile is ready. The tile gives
 it the next tracker entry and looks the row up in the coalescer. A hit sets
 the entry's bit in the waiter mask of the Pending line. A miss takes any Free
-line and a tile request credit, and puts a request with the line's number as
-tag into the top's queue. The top sends it out of any mesh port that has a
-credit, and the router frees its buffer slot when the mesh takes the
-request. The mesh holds the responses in an unordered set and returns each
-on its request's port, with a response credit, into that port's receive
-buffer. The crossbar moves a response to the tile's response register with a
-tile response credit and returns the receive-buffer credit. The tile takes
-it if its line is Pending and drops it otherwise, returning the credit. A
-taken response moves into the response buffer with the line's waiter mask,
-and the line is Free again in the same step.
+line and a tile request credit, loads the line's mask with its own bit alone,
+and puts a request with the line's number as tag into the top's queue. The
+top sends it out of any mesh port that has a credit, and the router frees its
+buffer slot when the mesh takes the request. The mesh holds the responses in
+an unordered set and returns each on its request's port, with a response
+credit, into that port's receive buffer. The crossbar moves a response to the
+tile's response register with a tile response credit and returns the
+receive-buffer credit. The tile takes it if its line is Pending and drops it
+otherwise, returning the credit. A taken response moves into the response
+buffer with the line's waiter mask, and the line is Free again in the same
+step.
 
 Fan-out issues the waiters of a buffered response one at a time, in any
 order, into the RMW unit, which holds up to two adds. The step that issues
@@ -64,9 +65,10 @@ One rule is one clock edge. In each cycle fan-out selects a slot, or leaves a
 bubble, until a fixed number of adds has been issued. The cycles are those
 of the specification, section Pipeline. An add selected in cycle c (cycle 6,
 into the fan-out's op register) is taken by the RMW unit and sends the read
-address (7), reads the array (8), gets the read data and compares the window
-(9), adds in two stages (10 and 11) and writes (12). The array read in cycle
-c + 2 sees only writes stored in earlier cycles.
+address (7), reads the array and compares the window (8), loads the read
+data or a forwarded sum into the operand register (9), adds in two stages
+(10 and 11) and writes (12). The array read in cycle c + 2 sees only writes
+stored in earlier cycles.
 
 An add's index retires in cycle 7, when the RMW unit takes the add. The RMW
 unit's busy flag is high from cycle 8 through the write, and the tile reads
@@ -74,8 +76,9 @@ empty only when no add is at select or being taken and the flag is low. An
 empty tile must hold every add selected so far, since a core read or a
 format change is let in only then.
 
-In cycle 9 the slot is compared with the adds selected one to four cycles
-earlier, and the newest match wins:
+In cycle 8, while the array is read, the slot is compared with the adds
+selected two to four cycles earlier. The newest match is registered as the
+select of cycle 9, in which the operand register takes:
 
 .. list-table:: Window sources in the model
    :header-rows: 1
@@ -83,13 +86,14 @@ earlier, and the newest match wins:
 
    * - distance
      - where that add is in cycle 9
-     - value used
+     - value taken
    * - 1
      - add stage 1
-     - none; the select rule keeps it from matching
+     - none; it is not compared, because fan-out never selects one slot in
+       consecutive cycles
    * - 2
      - add stage 2
-     - its sum register, taken at the input of add stage 1 in cycle 10
+     - that stage's output, which its sum register takes at the same edge
    * - 3
      - writing
      - its sum register
@@ -100,11 +104,10 @@ earlier, and the newest match wins:
      - written
      - the array data
 
-The RTL compares in cycle 8 and registers the result, and takes the
-distance-two sum from the second add stage's output into the operand
-register. Any RTL that gives the same operands is equivalent. Values are
-integers modulo 64, the k-th add adds k, and the two slots start at 3 and
-10.
+These are the compare, the registered select and the sources of the RTL,
+so the model also checks that each source still holds the right sum in the
+cycle its select is used. Values are integers modulo 64, the k-th add adds
+k, and the two slots start at 3 and 10.
 
 Sizes
 -----
@@ -170,10 +173,11 @@ Properties
    * - ownership
      - A line has at most one outstanding request or response of its own,
        and exactly one while Pending. At most one line is Pending per row.
-       An index that is not done is in exactly one waiter mask, a line's or
-       a buffered response's, and a waiter bit on a line sits on the line of
-       the index's own row. A Pending line has at least one waiter, and a
-       response-buffer entry is valid exactly while it has one.
+       An index that is not done is in exactly one waiter mask, a Pending
+       line's or a buffered response's, and a waiter bit on a line sits on
+       the line of the index's own row. A Pending line has at least one
+       waiter, and a response-buffer entry is valid exactly while it has
+       one.
    * - data
      - Fan-out issues only a waiter whose index is in the tracker and not
        done. An add in the RMW unit belongs to an index that is done or
@@ -210,6 +214,14 @@ and the window, Core reset alone), and the RTL must match them.
   is Free from the step that takes the response, because its waiter mask
   travels with the row into the response buffer. A response for a Free line
   is dropped, and a later index for the row allocates a line again.
+* A line must not match in the cycle its response is in the tile's response
+  register. The mask is copied at the end of that cycle, so a bit written by
+  a hit in it would stay behind on a Free line. A lookup in that cycle
+  misses and allocates another line.
+* An allocation loads the mask with the new waiter's bit alone. A Free line
+  in the model holds no waiters, but in the RTL it keeps the mask that it
+  handed over, and only this rule keeps the old waiters from being issued
+  again.
 * The response-buffer entry is freed when its last waiter issues, and the
   tile response credit is returned then.
 * An index is done when the RMW unit takes its add, so it can retire before
@@ -236,8 +248,8 @@ Counterexamples
 Each variant changes one constant in a copy of the model under
 ``build/model/``, and ``make model`` requires it to fail on the named
 property. A variant runs on one thread, which searches breadth first, so the
-trace it reports is a shortest one. All six give their trace in under half a
-second.
+trace it reports is a shortest one. All seven give their trace in under half
+a second.
 
 .. list-table:: Variants that must fail
    :header-rows: 1
@@ -265,6 +277,15 @@ second.
        which frees e while the real request is still out. The next index for
        the row allocates e again, and e has two requests out (6 steps). A
        repeat with another row would be added as the new row.
+   * - hit in the cycle the response is taken (``ARRIVING_LINE_MISSES``)
+     - a waiting index is in exactly one waiter mask
+     - An index for row A misses, allocates line e, and its request goes
+       out through the top and a mesh port. The response comes back through
+       a receive buffer into the tile's response register. The next index,
+       again for row A, hits e in the cycle the response is taken. The mask
+       is copied without its bit and e is Free, so the index waits on no
+       mask that fan-out will see. It never retires, and retirement stops
+       behind it (6 steps).
    * - scratchpad read before the last write (``SPM_WAITS_FOR_RMW``)
      - scratchpad read misses a retired add
      - An index misses, its response returns and is taken, fan-out issues
@@ -278,9 +299,10 @@ second.
        writes 3 + 4 = 7 instead of 8, so the first add is lost.
    * - consecutive selects of one slot (``SAME_SLOT_BACK_TO_BACK``)
      - write misses an add
-     - Slot 0 is selected in two consecutive cycles. The second add finds no
-       sum of the first in its window (it is in add stage one), so it
-       writes 3 + 2 = 5 instead of 6.
+     - Slot 0 is selected in two consecutive cycles. When the second add
+       compares its slot, the first is only at its read data, which the
+       window does not look at, so the second writes 3 + 2 = 5 instead of
+       6.
    * - empty tile without the busy flag (``EMPTY_WAITS_FOR_RMW``)
      - an empty tile holds every retired add
      - One add is selected and two bubbles follow. Its index has retired,
@@ -289,7 +311,9 @@ second.
 
 The correct models gave no counterexample. Each trace becomes a directed
 testbench case, beside the window cases that pass in the model (distances
-two to four, and a distance-two and a distance-four match at once). The two
+two to four, and a distance-two and a distance-four match at once). The
+trace of a hit at arrival is covered by the testbench's sweep of an index
+for a row over the cycles around its response's arrival. The two
 scratchpad traces are covered by the reads that the testbench's scratchpad
 run offers during traffic, which are taken as soon as the port opens after
 the last retirement.
@@ -316,14 +340,14 @@ here.
      - 113
    * - pipeline model
      - pass
-     - 45,522
-     - 0.15
-   * - six variants
+     - 37,108
+     - 0.10
+   * - seven variants
      - fail as required
      - not counted
      - 0.7 together
 
-A whole ``make model`` took 2 min 33 s, compiling included. About 57 s of
+A whole ``make model`` took 2 min 40 s, compiling included. About 57 s of
 the message model is the search and the rest is the liveness check. Each
 model must finish within five minutes, and the run fails at 300 s.
 
@@ -340,10 +364,12 @@ What the models leave out
   those orders, so its safety results hold for it. The RMW unit is an
   unordered set of two adds, each written at any later step, so the model
   does not depend on the RMW unit's stage count.
-* Lookup and the arrival of a response are separate steps, so the model
-  never sees a hit in the cycle the response arrives. The specification
-  settles that cycle (the line stops matching while the response is in the
-  tile's response register, and its waiter mask travels with the response).
+* Lookup and the taking of a response are separate steps. A lookup just
+  before the take hits and its bit travels with the mask, and one just after
+  it misses. These are the RTL's outcomes for a lookup in the cycle before
+  the response register and in the response-register cycle. The step in
+  which a lookup hits in the response-register cycle itself, with its bit
+  written as the mask is copied, is enabled only in the variant.
 * The last flag, the formats and arithmetic, the register port and the
   config reset are not in the models. The last flag rides in the tracker
   entry beside the slot. Of the scratchpad port only a read on an empty tile

@@ -90,9 +90,24 @@ peak is
 The mesh brings at most one 32-byte row a cycle on each of four ports, four
 segments a cycle (140.8 GB/s). To keep eight tiles busy, each fetched row
 must serve two indices on average, so at least half of the indices must be
-duplicates (coalescer hits). The locked goal of 280 GB/s is 99.4% of the peak,
-so fill, drain and lost port cycles must cost less than 0.6%. With 4 lanes
-the peak would be 140.8 GB/s, which is why ``LANES`` stays at 8.
+duplicates (coalescer hits). The locked goal of 280 GB/s is 99.4% of the peak.
+The figure is measured in a steady-state window that leaves out fill and
+drain (below), so inside that window the tiles may lose at most 0.6% of their
+cycles, to full banks, a full tracker or idle mesh ports. With 4 lanes the
+peak would be 140.8 GB/s, which is why ``LANES`` stays at 8.
+
+The peak also needs adds into more than one slot. Fan-out never issues one
+slot in two consecutive cycles, because the window forwards sums only to
+operations two to four cycles behind (section Read-modify-write and the
+window). A stream whose consecutive adds all go to one slot therefore
+retires at most one index every two cycles, so a tile gives 0.5 index a
+cycle, 17.6 GB/s instead of 35.2 GB/s, and eight such tiles give 140.8 GB/s.
+Fan-out fills the other cycles with waiters for other slots, so a stream
+that mixes slots loses a cycle only when every buffered waiter is for the
+slot just issued. The throughput runs use random slots. This is the
+architecture's rule, not a shortfall of the RTL. At ``LANES`` = 4 a tile
+takes an operation only every other cycle anyway, so a one-slot stream costs
+it nothing more.
 
 The testbench measures three figures. The expected figures come from the
 cycle model of the request and response paths (``model/xbar_model.py``,
@@ -136,9 +151,10 @@ commit, from the sign-off seeds in the simulator that sign-off uses.
 The model's three seeds lie within 0.6 GB/s of each other at half
 duplicates and within 1.5 GB/s with random ports, and the testbench lands
 within 0.7 GB/s of the model. We therefore expect the workload run above
-280, the half-duplicate run between 276 GB/s and the peak of 281.6 GB/s and
-the random-port run between 253 and 261 GB/s, the model's figures with
-about 1.5% either way.
+280, the half-duplicate run between 276 GB/s and the peak and the random-port
+run between 253 and 261 GB/s, the model's figures with about 1.5% either
+way. Because a figure divides by 0.909 ns rather than 1/1.1 GHz, the peak
+reads 8 × 32 / 0.909 = 281.63 GB/s.
 
 A figure is 32 bytes times the retirements of all tiles inside the
 steady-state window, divided by the window's length in cycles times 0.909
@@ -231,8 +247,9 @@ against 0.78% for tile 0). The testbench measures 280.91 GB/s.
      - 256.63
 
 The half-duplicate run now passes its goal by 0.3%. It has no margin for a
-slower mesh, though, because the model gives 279.7 GB/s when the slowest
-response takes one cycle more (section Tracker round trip).
+slower mesh, though, because the model gives 279.7 GB/s when the
+testbench's mesh spreads its round trips one cycle wider (section Tracker
+round trip).
 
 The top alone is not the limit. With a tile that never limits, the model
 gives 281.6 GB/s at half duplicates and 275.2 with random ports. That needs
@@ -336,14 +353,18 @@ boxes.
 
 A tile comes to about 57,900 cells against the plan's 37,000, and the top
 to about 38,600 without scan (38,587 cells with 15,658 flops and 76 clock
-gates) against 25,000. The top's units in the table are from a later
-synthesis of the top, 38,416 cells in all. Most of the tile's growth is in
-the lanes (about 2,400 cells each for a two-stage adder with flushing and
-NaN handling), in the response buffer, which holds six rows with their
-waiter masks and lets any waiter be selected, and in the coalescer's waiter
-masks. The top's growth is the receive buffers: 8 flits a port with
-any-entry read-out hold 4 × 8 × 265 = 8,480 flops and an 8-to-1 read-out of
-265 bits a port.
+gates) against the plan's 26,500 (the requirements estimated 25,000). The
+top's units in the table are from a later synthesis of the top (run 005),
+38,416 cells in all. Its rows are rounded to hundreds. Exactly they add up
+to 38,345, and 63 more cells of glue and reset synchronizers belong to no
+unit. The record of that synthesis does not place the remaining 8 cells.
+
+Most of the tile's growth is in the lanes (about 2,400 cells each for a
+two-stage adder with flushing and NaN handling), in the response buffer,
+which holds six rows with their waiter masks and lets any waiter be
+selected, and in the coalescer's waiter masks. The top's growth is the
+receive buffers: 8 flits a port with any-entry read-out hold 4 × 8 × 265 =
+8,480 flops and an 8-to-1 read-out of 265 bits a port.
 
 The response allocator and the request match were moved off the band's
 length after the first placement of the top (sections Response crossbar and
@@ -361,10 +382,10 @@ a synthesis of commit 35e6052, tiles as black boxes).
    * - mesh receive
      - per-tile flit thresholds for the allocator, oldest flit of each tile
        kept in flops, pick register
-     - 18,300 (4 × 4,570)
+     - 18,280 (4 × 4,570)
    * - mesh transmit
      - credit counter moved into the arbiter, credit input register kept
-     - 1,600 (4 × 396)
+     - 1,584 (4 × 396)
    * - response crossbar
      - allocator registers at the band's centre, tap select from the
        allocator
@@ -375,6 +396,11 @@ a synthesis of commit 35e6052, tiles as black boxes).
    * - register port
      - unchanged
      - 2,800
+
+The rows add up to 39,941 of the 40,102 cells. The record of that synthesis
+does not split the other 161 or so (the register port's row is rounded).
+They include the top's reset synchronizers and the units' reset registers,
+which belong to no unit.
 
 Commits 5933b16 and 0caa0b1 take 104 registers out of the tile: the RMW
 unit's entry and last-flag stages, the response buffer's coalescer-entry
@@ -399,8 +425,8 @@ Pipeline
 
 A response flit reaches its scratchpad write in exactly 12 cycles without
 contention, counted from the cycle it is valid on the mesh pin (cycle 0).
-That is the specification's limit. The scratchpad returns read data two
-cycles after the request, and the add takes two cycles, so the
+That is the limit set by the requirements. The scratchpad returns read data
+two cycles after the request, and the add takes two cycles, so the
 read-modify-write hazard window cannot be stretched by adding stages. The
 table gives the stages of the RTL on commit b5c1db6, checked in a
 simulation of the cluster with one index.
@@ -524,28 +550,114 @@ b5c1db6). Until commit 5933b16 the write marked the entry done, and the
 entry was held 18 + L cycles (16 + L before commit 35e6052).
 
 One index a cycle therefore needs 12 + L ≤ 32 for the slowest response,
-that is L ≤ 20 without contention. The figures below come from ``python3
-model/xbar_model.py --latency``, which runs the cycle model with the RTL's
-timing at a mesh round trip of 6 plus a random 0 to n cycles, and at fixed
-round trips. The workload run, whose mesh is at a quarter load, keeps 281.3
-GB/s or more up to L = 19 (mesh 6 + 0 to 13), gives 280.1 GB/s at L = 20
-and falls to 277.9 at L = 21 and 274.9 at 22. The half-duplicate run is the
-tighter one, because its mesh is busy in every cycle and responses queue.
-It gives 280.3 GB/s with the testbench's mesh (6 + 0 to 5, L ≤ 11), 279.7 at
-L ≤ 12, 276.7 at L ≤ 14 and 271.7 at L ≤ 16. So the bound given to the chip
-in the integration notes stays at L ≤ 11, which the half-duplicate goal now
-sets. The locked workload goal holds up to L = 20.
+that is L ≤ 20 without contention. Queueing adds to the hold, and so does
+the spread of the round trip. Entries retire in order, so an entry stays
+until every slower response ahead of it has come back, and a mesh whose
+round trips vary costs more than one that always takes its slowest time.
+The figures below come from ``python3 model/xbar_model.py --latency``,
+which runs the cycle model with the RTL's timing (three seeds of 20,000
+cycles) at round trips drawn evenly from a range, at fixed round trips and
+at two round trips taken half the time each.
 
-Above the bound, with a fixed L, a tile runs at 32 / (12 + L) indices a
+.. list-table:: Mesh round trip in the cycle model (GB/s)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - round trip L in cycles
+     - workload
+     - half duplicate
+   * - 6 to 11, even (the testbench's mesh)
+     - 281.6
+     - 280.3
+   * - 6 to 12, even
+     - 281.6
+     - 279.7
+   * - 6 to 14, even
+     - 281.6
+     - 276.7
+   * - 6 to 16, even
+     - 281.6
+     - 271.7
+   * - 6 to 19, even
+     - 281.3
+     - 261.2
+   * - 6 to 20, even
+     - 280.1
+     - 257.5
+   * - 6 to 21, even
+     - 277.9
+     - 253.6
+   * - 4 to 11, even
+     - 281.6
+     - 279.3
+   * - 1 to 11, even
+     - 281.6
+     - 277.3
+   * - 6 or 11, half each
+     - 281.6
+     - 279.1
+   * - 1 to 19, even
+     - 281.4
+     - 260.1
+   * - 1 or 19, half each
+     - 281.2
+     - 249.5
+   * - fixed 11
+     - 281.6
+     - 281.6
+   * - fixed 12
+     - 281.6
+     - 281.5
+   * - fixed 14
+     - 281.6
+     - 281.4
+   * - fixed 18
+     - 281.4
+     - 280.5
+   * - fixed 19
+     - 280.5
+     - 277.7
+   * - fixed 20
+     - 277.0
+     - 273.3
+
+The workload run, whose mesh is at a quarter load, depends only on the
+slowest response. With a slowest response of 19 cycles it keeps the locked
+goal in every shape tried (fixed, spread evenly from 1 or from 6, half at 1
+and half at 19), and with a fixed 20 it misses. Spread evenly from 6 it
+still gives 280.1 GB/s up to 20, because few of its responses take the full
+20 cycles.
+
+The half-duplicate run is the tighter one, because its mesh is busy in
+every cycle and responses queue, and it depends on the spread as well as on
+the slowest response. A fixed round trip keeps the goal up to 18 cycles.
+With the testbench's mesh, spread evenly over 6 to 11 cycles, it gives
+280.3 GB/s, but one cycle more of spread (6 to 12) falls below the goal,
+and so do wider spreads with the same slowest response of 11 cycles (279.3
+GB/s from 4, 277.3 from 1, and 279.1 with half the responses at 6 and half
+at 11). A bound on the slowest response alone therefore does not keep the
+half-duplicate goal.
+
+The integration notes give the chip both conditions. For the locked workload
+goal every response must return within 19 cycles. For the half-duplicate
+goal the round trips must be spread no more widely than by the testbench's
+mesh (evenly over 6 to 11 cycles), the one spread at which that goal was
+measured, or else be fixed at 18 cycles or less.
+
+Above these bounds, with a fixed L, a tile runs at 32 / (12 + L) indices a
 cycle, and the cluster gives 281.6 × 32 / (12 + L) GB/s. The cycle model
-gives 250.2 GB/s at L = 24 (250.3 by the formula), 214.5 at L = 30 (214.6)
-and 163.8 at L = 43 (163.8). At the bound itself the formula gives the peak,
-and the model a little less (277.0 GB/s at L = 20), because a tracker that
-is exactly large enough leaves no room for a lost cycle. The testbench's
-long-latency run, with L fixed at 20, measures 276.92 GB/s on commit
-0caa0b1. It checks its figure against the formula within 3%, with the
-lifetime of a lone index that it measures itself (14 cycles plus L from
-acceptance to retirement).
+gives 250.2 GB/s in the workload run at L = 24 (250.3 by the formula), 214.5
+at L = 30 (214.6) and 163.8 at L = 43 (163.8). At L = 20 the formula gives
+the peak, and the model a little less (277.0 GB/s), because a tracker that
+is exactly large enough leaves no room for a lost cycle.
+
+The testbench's long-latency run uses the workload's traffic with L fixed at
+20 and measures 276.92 GB/s on commit 0caa0b1. It measures the lifetime of
+a lone index itself (14 + L cycles from acceptance to retirement), takes off
+the 2 cycles before the index reaches the lookup register to get the hold of
+12 + L, and checks its figure within 3% against 281.6 × 32 / (12 + L),
+capped at the peak. At L = 20 that is the peak, and the measured figure is
+1.7% below it.
 
 Credits
 -------
@@ -616,7 +728,16 @@ The coalescer has 4 banks of 8 entries. Each entry holds the row (32 bits),
 the waiter mask (32 bits, one per tracker entry) and one of two states.
 
 * Free: available for allocation.
-* Waiting: allocated by a miss, request sent, matches lookups.
+* Waiting: from the cycle after the lookup whose miss allocates it (a + 3 in
+  section Tracker round trip) through the cycle in which its response is in
+  the tile's response register (p + 1). It matches lookups in all of these
+  cycles but the last.
+
+An allocation writes the row and loads the waiter mask with exactly the new
+waiter's bit. A Free entry still holds the mask that it handed over, so an
+allocation that added the new bit to it would issue the old waiters again
+with the new row. The RTL loads the first free entry of a bank in this way
+whenever the bank is looked up, and only the state depends on the compare.
 
 An entry stops matching in the cycle its response is in the tile's response
 register. At the end of that cycle its waiter mask is copied into a
@@ -634,16 +755,28 @@ is accepted only while the tile holds a request credit, because the request
 leaves in the cycle after the lookup, and otherwise the index port is held
 off. A hit needs no credit.
 
-A response is taken only by a Waiting entry. One whose entry is Free is
+A response is taken only by a Waiting entry, and one whose entry is Free is
 stale and is dropped. The check reads the state before the same cycle's
 allocation, so a stale tag that meets the allocation of its own entry is
-dropped. The stale drop is a fault detector, not a guarantee. The tag cannot
-tell two requests of one entry apart, so a repeat that is still inside the
-cluster when its entry is allocated again is taken as the new row. Since the
-entry is Free from the cycle after its first response is taken, a repeat is
-dropped only if it arrives before a miss allocates the entry again. That is
-why exactly-once delivery is an assumption on the mesh, and
-why the core reset outlasts the mesh's worst in-flight time.
+dropped, and one that comes a cycle later is taken.
+
+A dropped response returns its response credit as a released buffer entry
+does. The tile sends at most one ``rsp_credit`` pulse a cycle and keeps a
+count of the credits it owes. A release sends its pulse in the next cycle,
+and a drop adds one to the count, which is paid out one pulse in each later
+cycle without a release. So a stale drop and a release in the same cycle
+give pulses in the next two cycles if nothing else is released.
+
+The stale drop is a fault detector, not a guarantee, and since commit
+0caa0b1 it catches little. The tag cannot tell two requests of one entry
+apart, and a miss takes the first free entry of its bank, so an entry freed
+by its response is often the next one allocated, as early as p + 2. A
+repeated response that reaches the response register after that is taken
+as the new row. The fault then shows only later, if at all, when the new
+request's own response finds the entry Free and is counted as stale. The
+cluster therefore requires of the chip that the mesh never duplicates a
+response, and the integration notes state it. For the same reason the core
+reset outlasts the mesh's worst in-flight time (section Resets).
 
 The bank is the XOR fold of the row's sixteen 2-bit groups::
 
@@ -666,8 +799,12 @@ while its response is already at the tile pin. Its waiter bit is written at
 the end of that cycle, one cycle before the mask is copied, so it travels
 with the response. From the copy on the entry no longer matches, so no hit
 can set a bit that the fan-out will not see, and no waiter is left behind
-to stall retirement. The testbench sweeps an index for R over the cycles
-around the response's arrival.
+to stall retirement. If the entry still matched in the response-register
+cycle, the hit's bit would be written at the edge that copies the mask and
+stay behind on the Free entry, and its index would never retire. The
+message model's variant that allows this hit fails in that way
+(document Protocol models). The testbench sweeps an index for R over the
+cycles around the response's arrival.
 
 An entry is held from its allocation in a + 2 to the response-register
 cycle p + 1 (section Tracker round trip), about 10 + L cycles, 21 at L = 11,
@@ -836,9 +973,9 @@ each distance.
 
 The d = 2 path (second add stage, forward multiplexer, operand register)
 closes the RMW loop and is the tile's critical path. It is closed by logic
-design and placement, not by further stages. The pipeline model checks the
-same operands with the d = 2 sum taken from the sum register into the first
-add stage one cycle later, which gives the same results.
+design and placement, not by further stages. The pipeline model takes each
+of these sources as built, from a compare in cycle 8 that is registered as
+the select of cycle 9 (document Protocol models).
 
 A core scratchpad access uses the same read and write ports. It is accepted
 only on an empty tile, which includes the RMW unit's busy flag, so it never
@@ -1410,9 +1547,16 @@ The minimum length follows from three parts.
   first index after it could reuse the same tracker and coalescer entry and
   the old row would be added as the new one, because the 8-bit tag cannot
   tell them apart.
-* Pipeline: a flit that entered the cluster just before the fall can be in
-  any of the 12 pipeline stages. We do not count on the synchronous clear of
-  every stage and keep the reset on for the pipeline's length.
+* Pipeline: a flit or request inside the cluster at the fall is cleared, not
+  drained. Every valid bit on its way resets synchronously: the mesh receive
+  register and receive buffer, the allocator's picks, the crossbar taps, the
+  tile's response register and response buffer, the fan-out's op register
+  and the RMW unit's stages, and on the request side the tile's request
+  register, the top's queues, the grant and the transmit registers. The
+  clear takes effect at the second ``clk`` edge after the fall, once the
+  tile's or the unit's reset register has taken the reset from its
+  synchronizer. We allow the pipeline's length, 12 cycles, for this term,
+  which leaves margin over the 2 cycles that the clear needs.
 * Reset path: a reset synchronizer in the top (2) and the registered copy
   in the tile or beside the top's unit (1) delay the internal reset by 3
   cycles, and we allow 4.
@@ -1565,23 +1709,24 @@ model gives the expected scratchpad contents, retirement order and register
 values for the testbench. Two Murphi models check the protocol: the message
 model (index, lookup, request, out-of-order response, fan-out, retire, with a
 core reset and a stale response) and the RMW pipeline model (cycle by cycle,
-two-cycle read, two-stage add, write, the window and forwarding). They
-check ownership, data (each index added exactly once), order (retirement in
-index order) and deadlock, at the smallest size at which requests collide.
-The rules they had to settle are stated in this document: the coalescer
-entry states and the stale check, the request credit needed by a miss, the
-freeing of an entry when its response is taken and a hit that meets its
-entry's response (section Coalescer), the retirement of an index before its
-add is written and the empty tile that waits for the RMW unit (sections
-Tracker and Core-side ports), the forwarding source at each distance
-(section Read-modify-write and the window), and the core reset that
-outlasts the mesh (section Resets). A variant of each model that drops one
-of these rules (the reset outlasting the mesh, a repeat reaching the check
-first, the RMW unit's busy flag in the empty tile, the distance-four
+two-cycle read, two-stage add, write, the window and forwarding). They check
+ownership, data (each index added exactly once), order (retirement in index
+order) and deadlock, at the smallest size at which requests collide. The
+rules they had to settle are stated in this document: the coalescer entry
+states and the stale check, the waiter mask loaded at allocation, the request
+credit needed by a miss, the freeing of an entry when its response is taken
+and a hit that meets its entry's response (section Coalescer), the retirement
+of an index before its add is written and the empty tile that waits for the
+RMW unit (sections Tracker and Core-side ports), the forwarding source at
+each distance (section Read-modify-write and the window), and the core reset
+that outlasts the mesh (section Resets). A variant of each model that drops
+one of these rules (the reset outlasting the mesh, a repeat reaching the
+check first, the RMW unit's busy flag in the empty tile, the entry that stops
+matching while its response is in the response register, the distance-four
 compare, the issue rule) must give a counterexample, and each counterexample
-is a testbench case. The results, and what the models leave out, are
-recorded in the document Protocol models. The design review table lists the
-test for every finding.
+is a testbench case. The results, and what the models leave out, are recorded
+in the document Protocol models. The design review table lists the test for
+every finding.
 
 The top-level testbench is self-checking and written from this document and
 the interface document by a different author than the RTL's. Its mesh model

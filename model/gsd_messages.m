@@ -21,6 +21,9 @@ const
   -- Set to false to open the scratchpad port while retired adds are still in the RMW unit
   SPM_WAITS_FOR_RMW: true;
 
+  -- Set to false to let a lookup hit a line in the cycle its response is taken
+  ARRIVING_LINE_MISSES: true;
+
 type
   TrackerIndex: 0..TRACKER_ENTRIES - 1;
   TrackerCount: 0..TRACKER_ENTRIES;
@@ -290,13 +293,14 @@ begin
   return count;
 end;
 
+-- Masks that fan-out will still see: Pending lines and buffered responses
 function Holders(t: TrackerIndex): 0..8;
 var
   count: 0..8;
 begin
   count := 0;
   for c: CoalescerEntry do
-    if coalescer[c].waiters[t] then
+    if coalescer[c].state = Pending & coalescer[c].waiters[t] then
       count := count + 1;
     end;
   end;
@@ -375,9 +379,12 @@ ruleset r: Row; c: CoalescerEntry do
   var
     placed: boolean;
   begin
+    -- the mask is loaded with the new waiter alone, not added to what the line held
     coalescer[c].state := Pending;
     coalescer[c].row := r;
-    coalescer[c].waiters[alloc_pointer] := true;
+    for t: TrackerIndex do
+      coalescer[c].waiters[t] := (t = alloc_pointer);
+    end;
 
     tracker[alloc_pointer].valid := true;
     tracker[alloc_pointer].done := false;
@@ -506,6 +513,39 @@ ruleset b: BufferIndex do
     end;
     ClearCoalescerLine(c);
     ClearResponse(tile_response);
+  end;
+end;
+
+-- In the RTL a lookup in the response-register cycle writes its waiter bit at the same edge as the
+-- copy, which takes the mask without it. The line must therefore miss in that cycle, and this step,
+-- which lets it hit, is for the variant only.
+ruleset b: BufferIndex do
+  rule "index hits a line in the cycle its response is taken"
+    !ARRIVING_LINE_MISSES & !in_reset & tracker_count < TRACKER_ENTRIES
+    & tile_response.valid & coalescer[tile_response.entry].state = Pending & !buffer[b].valid
+  ==>
+  var
+    c: CoalescerEntry;
+  begin
+    c := tile_response.entry;
+    buffer[b].valid := true;
+    buffer[b].data := tile_response.data;
+    for t: TrackerIndex do
+      buffer[b].waiters[t] := coalescer[c].waiters[t];
+    end;
+    ClearResponse(tile_response);
+
+    coalescer[c].state := Free;
+    coalescer[c].waiters[alloc_pointer] := true;
+
+    tracker[alloc_pointer].valid := true;
+    tracker[alloc_pointer].done := false;
+    tracker[alloc_pointer].row := coalescer[c].row;
+    tracker[alloc_pointer].entry := c;
+    tracker[alloc_pointer].sequence := next_sequence;
+    next_sequence := NextSequence(next_sequence);
+    alloc_pointer := (alloc_pointer + 1) % TRACKER_ENTRIES;
+    tracker_count := tracker_count + 1;
   end;
 end;
 

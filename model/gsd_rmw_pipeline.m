@@ -20,13 +20,16 @@ type
   OpCount: 0..OPS;
   Choice: 0..SLOTS;
 
+  -- operand of cycle 9, selected by the compare of cycle 8
+  Source: enum { ArrayData, StageTwo, SumRegister, WrittenRegister };
+
   -- expected is model bookkeeping: the slot's value once this add is in
   Stage: record
     valid: boolean;
     slot: Slot;
     addend: Value;
     operand: Value;
-    forward_sum: boolean;
+    source: Source;
     sum: Value;
     expected: Value;
   end;
@@ -63,7 +66,7 @@ begin
   undefine stage.slot;
   undefine stage.addend;
   undefine stage.operand;
-  undefine stage.forward_sum;
+  undefine stage.source;
   undefine stage.sum;
   undefine stage.expected;
 end;
@@ -126,35 +129,44 @@ ruleset choice: Choice do
     -- cycle 11: add stage two into the sum register
     next_write := add_two;
 
-    -- cycle 10: add stage one, the distance-two sum comes from the sum register
+    -- cycle 10: add stage one
     next_add_two := add_one;
     if add_one.valid then
-      if add_one.forward_sum then
-        assert write.valid & write.slot = add_one.slot "no sum to forward at distance two";
-        next_add_two.sum := (write.sum + add_one.addend) % MODULUS;
-      else
-        next_add_two.sum := (add_one.operand + add_one.addend) % MODULUS;
-      end;
+      next_add_two.sum := (add_one.operand + add_one.addend) % MODULUS;
     end;
 
-    -- cycle 9: read data and window compare, newest match first
+    -- cycle 9: read data, or the sum that the registered select names, into the operand register.
+    -- At distance two that is the second add stage's output, which its sum register takes at the
+    -- same edge.
     next_add_one := read_data;
     if read_data.valid then
-      next_add_one.forward_sum := false;
-      if add_two.valid & add_two.slot = read_data.slot then
-        next_add_one.forward_sum := true;
-        undefine next_add_one.operand;
-      elsif write.valid & write.slot = read_data.slot then
+      if read_data.source = StageTwo then
+        assert add_two.valid & add_two.slot = read_data.slot "distance-two source left its stage";
+        next_add_one.operand := add_two.sum;
+      elsif read_data.source = SumRegister then
+        assert write.valid & write.slot = read_data.slot "distance-three source left its stage";
         next_add_one.operand := write.sum;
-      elsif FORWARD_DISTANCE_FOUR & last_write.valid & last_write.slot = read_data.slot then
+      elsif read_data.source = WrittenRegister then
+        assert last_write.valid & last_write.slot = read_data.slot "distance-four source left its stage";
         next_add_one.operand := last_write.sum;
       end;
+      undefine next_add_one.source;
     end;
 
-    -- cycle 8: array, sees writes of earlier cycles only
+    -- cycle 8: array read, which sees writes of earlier cycles only, and the window compare
+    -- against the adds selected two to four cycles earlier, newest first
     next_read_data := array_read;
     if array_read.valid then
       next_read_data.operand := scratchpad[array_read.slot];
+      if add_one.valid & add_one.slot = array_read.slot then
+        next_read_data.source := StageTwo;
+      elsif add_two.valid & add_two.slot = array_read.slot then
+        next_read_data.source := SumRegister;
+      elsif FORWARD_DISTANCE_FOUR & write.valid & write.slot = array_read.slot then
+        next_read_data.source := WrittenRegister;
+      else
+        next_read_data.source := ArrayData;
+      end;
     end;
 
     -- cycle 6: fan-out select into the op register
@@ -165,7 +177,7 @@ ruleset choice: Choice do
       next_select.slot := choice;
       next_select.addend := issued;
       undefine next_select.operand;
-      undefine next_select.forward_sum;
+      undefine next_select.source;
       undefine next_select.sum;
       next_select.expected := expected[choice];
     else

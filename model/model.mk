@@ -11,7 +11,7 @@ MODEL_RUMUR_FLAGS := --pack-state off --colour off --set-capacity 134217728
 MODEL_CFLAGS := -O2 -mcx16
 
 MODEL_TARGETS := model-messages model-messages-reset-early model-messages-repeat-late \
-	model-messages-spm-early model-pipeline model-pipeline-no-distance-four model-pipeline-back-to-back \
+	model-messages-spm-early model-messages-hit-at-arrival model-pipeline model-pipeline-no-distance-four model-pipeline-back-to-back \
 	model-pipeline-empty-early
 
 .PHONY: model model-tool $(MODEL_TARGETS)
@@ -93,9 +93,14 @@ model-messages-spm-early: model-tool | model-messages-repeat-late
 	$(call model_build_run,messages_spm_early,$(MODEL_OUT)/messages_spm_early.m,stuck,1)
 	$(call model_expect_failure,messages_spm_early,scratchpad read misses a retired add,retired:true)
 
+model-messages-hit-at-arrival: model-tool | model-messages-spm-early
+	$(call model_variant_source,messages_hit_at_arrival,gsd_messages,ARRIVING_LINE_MISSES: true;,ARRIVING_LINE_MISSES: false;)
+	$(call model_build_run,messages_hit_at_arrival,$(MODEL_OUT)/messages_hit_at_arrival.m,stuck,1)
+	$(call model_expect_failure,messages_hit_at_arrival,a waiting index is in exactly one waiter mask,its response is taken)
+
 # RMW pipeline model; it has no stall, so there is no deadlock to look for
 
-model-pipeline: model-tool | model-messages-spm-early
+model-pipeline: model-tool | model-messages-hit-at-arrival
 	$(call model_build_run,gsd_rmw_pipeline,$(MODEL_SRC)/gsd_rmw_pipeline.m,off,$(MODEL_THREADS))
 	$(call model_expect_pass,gsd_rmw_pipeline)
 

@@ -31,6 +31,7 @@ class Config:
         # mesh
         self.mesh_fixed = 6
         self.mesh_spread = 5
+        self.mesh_shape = "even"           # even (fixed + 0 to spread), ends (fixed or fixed + spread, half each)
         self.router_credit_delay = 2       # credit pulse on the pin to the next flit sent
         self.router_req_credit_delay = 3   # request flit on the pin to its credit usable at the top
         self.random_port = False
@@ -218,7 +219,10 @@ class Sim:
             self.ports[port].req_credits -= 1
             self.at(now + 2, self.tile_req_credit, tile)
             self.at(now + 1 + cfg.router_req_credit_delay, self.req_credit_back, port)
-            latency = cfg.mesh_fixed + self.rng.randrange(cfg.mesh_spread + 1)
+            if cfg.mesh_shape == "ends":
+                latency = cfg.mesh_fixed + cfg.mesh_spread * self.rng.randrange(2)
+            else:
+                latency = cfg.mesh_fixed + self.rng.randrange(cfg.mesh_spread + 1)
             rsp_port = self.rng.randrange(PORTS) if cfg.random_port else port
             self.at(now + 1 + latency, self.mesh_arrival, rsp_port, tile, entry, now + 1 + latency)
             last = tile
@@ -467,8 +471,15 @@ def main():
         # mesh round trip of 6 + 0 to spread cycles, then a fixed round trip
         for spread in range(5, 17):
             row(f"as built, mesh 6 + 0 to {spread}", mesh_spread=spread, **built)
-        for latency in (11, 16, 20, 24, 30, 43):
+        for latency in (11, 12, 14, 16, 18, 19, 20, 24, 30, 43):
             row(f"as built, mesh fixed at {latency}", mesh_fixed=latency, mesh_spread=0, **built)
+        # the same slowest response with a wider spread
+        for fixed, slowest in ((1, 11), (4, 11), (1, 19)):
+            row(f"as built, mesh {fixed} + 0 to {slowest - fixed}", mesh_fixed=fixed, mesh_spread=slowest - fixed,
+                **built)
+        for fixed, slowest in ((6, 11), (1, 19)):
+            row(f"as built, mesh {fixed} or {slowest}, half each", mesh_fixed=fixed, mesh_spread=slowest - fixed,
+                mesh_shape="ends", **built)
 
     if not args.sweep:
         return
