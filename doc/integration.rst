@@ -172,16 +172,20 @@ model keeps all of them.
      - a request flit names the port it leaves by (bits [73:72]), and the
        response comes back on that port
    * - exactly-once delivery
-     - each request gets exactly one response, with the request's tag
-       unchanged; a repeated response can be added as the wrong row once
-       its entry has been reused
+     - each request gets exactly one response, with its tag unchanged. The
+       mesh must never duplicate a response: a coalescer entry is freed
+       when its response arrives and can be allocated again two cycles
+       later, so a repeat is almost always taken as the row of the entry's
+       next request, and the cluster notices it only later, if at all
    * - any order
      - responses may return in any order, on one port and across ports
    * - round trip for full rate
-     - L ≤ 11 ``clk`` cycles for every response, where L counts from the
-       cycle the request is valid at ``meshP_req_flit`` to the cycle the
-       response is valid at ``meshP_rsp_valid``; it bounds the slowest
-       response, not the average
+     - L counts from the cycle the request is valid at ``meshP_req_flit``
+       to the cycle the response is valid at ``meshP_rsp_valid``. The
+       locked workload rate needs every response within L ≤ 19 cycles. The
+       half-duplicate goal also depends on the spread: it holds for round
+       trips spread no wider than evenly over 6 to 11 cycles, or fixed at
+       18 cycles or less (specification, section Tracker round trip)
    * - worst in-flight time
      - ``T_MESH_MAX`` = 256 cycles from a request leaving the cluster to its
        response reaching the router port, under any congestion
@@ -196,9 +200,10 @@ model keeps all of them.
      - the table rows do not change while indices for them are in flight
 
 Each tile has 32 tracker entries, and an entry is held from the index's
-lookup until its operation enters the read-modify-write unit, so a tile
-keeps one index a cycle only while the slowest round trip stays within the
-bound. The specification, section Tracker round trip, gives the hold time in
+lookup until its operation enters the read-modify-write unit, 12 + L cycles
+without contention, so a tile keeps one index a cycle only while the round
+trips stay within the bounds above. At a fixed longer round trip a tile
+gives 281.6 × 32 / (12 + L) GB/s, for example 250.3 GB/s at L = 24. The specification, section Tracker round trip, gives the hold time in
 terms of L, the rate that a tile keeps at a longer L, and the margin that
 the bound leaves for queueing in a busy mesh. Requests spread over all four
 ports, and the mesh must carry four requests and four responses a cycle for
