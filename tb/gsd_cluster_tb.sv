@@ -329,12 +329,13 @@ module gsd_cluster_tb;
   longint rst_rise_cycle = 0;
   bit judging = 1'b0;
 
-  // accesses held back until a tile's last retirement and offered in the cycle after it
+  // accesses held back until a tile's last retirement in cycle d and first offered in d + offset
   spm_op_t after_last_q [TILES][$];
   longint after_last_cycle [TILES];
+  int after_last_offset [TILES];
   bit after_last_open [TILES];
   longint after_last_waits = 0;
-  int after_last_longest = 0;
+  int after_last_longest [READY_RETURN_MAX + 1];
 
   always @(posedge clk) begin : core_side
     bit spm_taken;
@@ -411,10 +412,11 @@ module gsd_cluster_tb;
         if (after_last_open[t]) begin
           after_last_open[t] = 1'b0;
           after_last_waits++;
-          if (cycle - after_last_cycle[t] > after_last_longest) after_last_longest = int'(cycle - after_last_cycle[t]);
+          if (cycle - after_last_cycle[t] > after_last_longest[after_last_offset[t]])
+            after_last_longest[after_last_offset[t]] = int'(cycle - after_last_cycle[t]);
           if (cycle - after_last_cycle[t] > READY_RETURN_MAX)
-            fail($sformatf("tile %0d: scratchpad access offered after the last retirement taken %0d cycles after it, over %0d",
-                           t, cycle - after_last_cycle[t], READY_RETURN_MAX));
+            fail($sformatf("tile %0d: scratchpad access offered in d + %0d, d being the last retirement, taken in d + %0d, after d + %0d",
+                           t, after_last_offset[t], cycle - after_last_cycle[t], READY_RETURN_MAX));
         end
       end
 
@@ -444,7 +446,6 @@ module gsd_cluster_tb;
           retired[t]++;
           last_retire[t] = cycle;
           if (word[37] && held_q[t].size() == 0 && after_last_q[t].size() > 0) begin
-            while (after_last_q[t].size() > 0) spm_q[t].push_back(after_last_q[t].pop_front());
             after_last_cycle[t] = cycle;
             after_last_open[t] = 1'b1;
           end
@@ -488,6 +489,10 @@ module gsd_cluster_tb;
           && (cycle - idx_ready_seen[t] > READY_RETURN_MAX + 1 || cycle - spm_ready_seen[t] > READY_RETURN_MAX + 1))
         fail($sformatf("tile %0d: idle for %0d cycles, idx_ready last high %0d and spm_ready %0d cycles ago",
                        t, cycle - idle_since[t], cycle - idx_ready_seen[t], cycle - spm_ready_seen[t]));
+
+      // held accesses join the queue in time for their offset
+      if (after_last_open[t] && after_last_q[t].size() > 0 && cycle >= after_last_cycle[t] + after_last_offset[t] - 1)
+        while (after_last_q[t].size() > 0) spm_q[t].push_back(after_last_q[t].pop_front());
 
       // next offers; data inputs carry noise while their valid is low
       if (flush_req[t]) begin
@@ -567,6 +572,16 @@ module gsd_cluster_tb;
   longint discarded = 0;
   longint late_arrivals = 0;
 
+  // request and response flits of each tile with the cycle they are valid on the mesh pins
+  typedef struct packed {
+    longint cycle;
+    logic [7:0] tag;
+  } pin_event_t;
+
+  bit pin_log = 1'b0;
+  pin_event_t req_events [TILES][$];
+  pin_event_t rsp_events [TILES][$];
+
   always @(posedge clk) begin : mesh
     logic [127:0] flit;
     logic [63:0] offset;
@@ -623,6 +638,7 @@ module gsd_cluster_tb;
           port_req_count[p]++;
           tile_requests[tile]++;
           tag_busy[tag] = 1'b1;
+          if (pin_log) req_events[tile].push_back('{cycle: cycle, tag: tag});
           credit_due[p].push_back(cycle + credit_delay);
 
           latency = lat_fixed[tile] + int'(rng_below(mesh_rng, lat_spread[tile] + 1));
@@ -676,6 +692,7 @@ module gsd_cluster_tb;
           mesh_rsp_tag[p] <= f.tag;
           port_rsp_count[p]++;
           tile = int'(f.tag[7:5]);
+          if (pin_log) rsp_events[tile].push_back('{cycle: cycle + 1, tag: f.tag});
           if (f.epoch != reset_epoch) begin
             late_arrivals++;
             fail($sformatf("mesh model: response %h from before the core reset delivered after it", f.tag));
@@ -1651,9 +1668,11 @@ module gsd_cluster_tb;
     drain('1);
   endtask
 
-  // tracker round trip: one index a cycle only while an entry's lifetime,
-  // a fixed part plus L, is at most 32 cycles
-  localparam int LONG_LATENCY = 20;
+  // Tracker round trip: an entry is held for a fixed part plus L, and a tile
+  // takes 32 / (fixed + L) indices a cycle once that exceeds 32 cycles. L is
+  // set well past the bound, so that the expected figure is the formula's
+  // and not the peak.
+  localparam int LONG_LATENCY = 30;
   localparam int LIFETIME_BUDGET = 21;
 
   task automatic test_long_latency();
@@ -1678,11 +1697,127 @@ module gsd_cluster_tb;
     rate_run("long_latency_gbps", 8, 320, KIND_RANDOM, gbps, stream_cycles);
     peak = 8.0 * 32.0 / period_ns;
     expected = peak * real'(TRACKER_ENTRIES) / real'(fixed + LONG_LATENCY);
-    if (expected > peak) expected = peak;
+    if (fixed + LONG_LATENCY <= TRACKER_ENTRIES)
+      fail($sformatf("an entry is held %0d + %0d cycles, within the %0d entries, so the run does not test the formula",
+                     fixed, LONG_LATENCY, TRACKER_ENTRIES));
     $display("NOTE mesh round trip %0d cycles: %0d tracker entries held %0d + %0d cycles give %0.2f GB/s",
              LONG_LATENCY, TRACKER_ENTRIES, fixed, LONG_LATENCY, expected);
     if (gbps < 0.97 * expected || gbps > 1.03 * expected)
       fail($sformatf("long-latency throughput %0.2f GB/s, expected %0.2f within 3%%", gbps, expected));
+  endtask
+
+  // Every index of a tile into one slot. Fan-out never issues a slot in two
+  // consecutive cycles, so a tile retires half an index a cycle, and no less.
+  // Each row serves four consecutive indices on tiles 0 to 3 and eight on
+  // tiles 4 to 7. With fewer uses a row the mesh and the coalescer banks, not
+  // the fan-out, cost a few more cycles.
+  localparam int ONE_SLOT_INDICES = 384;
+  localparam int ONE_SLOT_SKIP = 64;
+
+  task automatic probe_one_slot(int slot);
+    logic [31:0] row;
+    longint base [TILES];
+    longint opened [TILES];
+    longint closed [TILES];
+    longint start;
+    bit open;
+    real rate;
+    real lowest;
+    for (int t = 0; t < n_tiles; t++) begin
+      base[t] = retired[t];
+      opened[t] = -1;
+      closed[t] = -1;
+      for (int i = 0; i < ONE_SLOT_INDICES; i++) begin
+        if (i % (t < 4 ? 4 : 8) == 0) row = rand32();
+        offer_index(t, row, slot, i == ONE_SLOT_INDICES - 1);
+      end
+    end
+
+    // each tile's window leaves out its first and last ONE_SLOT_SKIP retirements
+    start = cycle;
+    open = 1'b1;
+    while (open) begin
+      @(negedge clk);
+      open = 1'b0;
+      for (int t = 0; t < n_tiles; t++) begin
+        if (opened[t] < 0 && retired[t] - base[t] >= ONE_SLOT_SKIP) opened[t] = cycle;
+        if (closed[t] < 0 && retired[t] - base[t] >= ONE_SLOT_INDICES - ONE_SLOT_SKIP) closed[t] = cycle;
+        if (closed[t] < 0) open = 1'b1;
+      end
+      if (cycle - start > 8 * ONE_SLOT_INDICES) begin
+        fail($sformatf("one-slot streams not retired within %0d cycles", 8 * ONE_SLOT_INDICES));
+        report_state();
+        finish_run();
+      end
+    end
+    lowest = 1.0;
+    for (int t = 0; t < n_tiles; t++) begin
+      rate = real'(ONE_SLOT_INDICES - 2 * ONE_SLOT_SKIP) / real'(closed[t] - opened[t]);
+      if (rate < lowest) lowest = rate;
+      if (2 * (ONE_SLOT_INDICES - 2 * ONE_SLOT_SKIP) < closed[t] - opened[t])
+        fail($sformatf("tile %0d: indices into one slot retire at %0.3f a cycle (%0d in %0d cycles), below 0.5", t, rate,
+                       ONE_SLOT_INDICES - 2 * ONE_SLOT_SKIP, closed[t] - opened[t]));
+    end
+    $display("NOTE one-slot streams: the slowest tile retires %0.3f index a cycle", lowest);
+    wait_quiet(2000);
+  endtask
+
+  // Bank b of tile t (b = t mod 4) is filled with eight rows of two waiters
+  // each, and eight new rows of that bank follow. Each new row waits in the
+  // lookup and takes the entry freed by the response that has just come, so
+  // every entry of the bank is reused back to back, and the new row's waiter
+  // mask must hold its own waiter alone. The old responses come eight cycles
+  // apart and the tiles' one cycle apart, and the new rows' responses come
+  // after all of them, so that no response waits for its tile. An entry is
+  // free two cycles after its response reaches the tile pin, so the new
+  // request is on the mesh pin 4 + 2 + 4 cycles after the old response.
+  localparam int REUSE_TURNAROUND = 10;
+
+  task automatic probe_entry_reuse();
+    logic [31:0] row;
+    int found;
+    int longest;
+    for (int t = 0; t < n_tiles; t++) begin
+      req_events[t].delete();
+      rsp_events[t].delete();
+      for (int k = 0; k < BANK_ENTRIES; k++) begin
+        lat_script[t].push_back(30 + t + 6 * k);
+        row = row_in_bank(rand32(), 2'(t % 4));
+        offer_index(t, row, k, 1'b0);
+        offer_index(t, row, k + BANK_ENTRIES, 1'b0);
+      end
+      for (int k = 0; k < BANK_ENTRIES; k++) begin
+        lat_script[t].push_back(100);
+        offer_index(t, row_in_bank(rand32(), 2'(t % 4)), 2 * BANK_ENTRIES + k, k == BANK_ENTRIES - 1);
+      end
+    end
+    pin_log = 1'b1;
+    wait_quiet(2000);
+    pin_log = 1'b0;
+
+    longest = 0;
+    for (int t = 0; t < n_tiles; t++) begin
+      if (req_events[t].size() != 2 * BANK_ENTRIES) begin
+        fail($sformatf("tile %0d: %0d requests for %0d rows", t, req_events[t].size(), 2 * BANK_ENTRIES));
+        continue;
+      end
+      for (int k = BANK_ENTRIES; k < 2 * BANK_ENTRIES; k++) begin
+        found = -1;
+        for (int i = 0; i < rsp_events[t].size(); i++)
+          if (rsp_events[t][i].tag == req_events[t][k].tag && rsp_events[t][i].cycle < req_events[t][k].cycle) found = i;
+        if (found < 0) begin
+          fail($sformatf("tile %0d: new row requested with tag %h before that entry's response came", t,
+                         req_events[t][k].tag));
+        end else begin
+          if (req_events[t][k].cycle - rsp_events[t][found].cycle > longest)
+            longest = int'(req_events[t][k].cycle - rsp_events[t][found].cycle);
+          if (req_events[t][k].cycle - rsp_events[t][found].cycle > REUSE_TURNAROUND)
+            fail($sformatf("tile %0d: entry %h requested for a waiting row %0d cycles after its response, expected %0d", t,
+                           req_events[t][k].tag, req_events[t][k].cycle - rsp_events[t][found].cycle, REUSE_TURNAROUND));
+        end
+      end
+    end
+    $display("NOTE coalescer entries reused back to back: new request at most %0d cycles after the response", longest);
   endtask
 
   task automatic test_hazards();
@@ -1800,6 +1935,11 @@ module gsd_cluster_tb;
       end
       wait_quiet(1000);
     end
+
+    // coalescer entries reused back to back, then every index of a tile into one slot
+    set_latency('1, 6, 5);
+    probe_entry_reuse();
+    probe_one_slot(25);
 
     drain('1);
     check_counters(8'b0000_0011, 1'b0);
@@ -2123,15 +2263,17 @@ module gsd_cluster_tb;
     for (int i = 0; i < waiters; i++) offer_index(t, row, burst_slot(waiters, i, last_slot), i == waiters - 1);
   endtask
 
-  // A read or a write of the last index's slot offered in the first cycle after the last
-  // retirement. The read must see every retired add; the write is ordered after them, so a read
-  // behind it returns the written word, and an index after that adds on top of it.
-  task automatic probe_after_last(int round);
+  // A read or a write of the last index's slot first offered in the cycle after the last
+  // retirement, or three cycles later, once the tile may be empty and the index port open. The read
+  // must see every retired add; the write is ordered after them, so a read behind it returns the
+  // written word, and an index after that adds on top of it.
+  task automatic probe_after_last(int round, int offset);
     int waiters [TILES];
     int last_slot [TILES];
     int word [TILES];
     bit write_first [TILES];
     for (int t = 0; t < n_tiles; t++) begin
+      after_last_offset[t] = offset;
       waiters[t] = (round < 2) ? 1 + t : TILES - t;
       last_slot[t] = int'(rand_below(SLOTS));
       word[t] = int'(rand_below(4));
@@ -2221,11 +2363,13 @@ module gsd_cluster_tb;
     wait_quiet(3000);
     drain(8'b1111_0000);
 
-    // accesses offered in the first cycle after the last retirement, with its adds still in flight
+    // accesses offered in the first or the fourth cycle after the last retirement, with its adds still in flight
     preload('1, PRELOAD_INT);
-    for (int round = 0; round < 4; round++) probe_after_last(round);
-    $display("NOTE accesses held for the last retirement: %0d, taken at most %0d cycles after it", after_last_waits,
-             after_last_longest);
+    for (int round = 0; round < 4; round++) probe_after_last(round, 1);
+    probe_after_last(1, 4);
+    probe_after_last(2, 4);
+    $display("NOTE accesses held for the last retirement: %0d, taken at most %0d cycles after it when offered in d + 1, %0d in d + 4",
+             after_last_waits, after_last_longest[1], after_last_longest[4]);
     drain('1);
     check_counters(8'b0000_0001, 1'b0);
 
@@ -2783,6 +2927,7 @@ module gsd_cluster_tb;
       idx_reopen[t] = -1;
       held_over_reported[t] = 1'b0;
       after_last_cycle[t] = -1;
+      after_last_offset[t] = 1;
       after_last_open[t] = 1'b0;
       idx_ready_seen[t] = 0;
       spm_ready_seen[t] = 0;
@@ -2817,6 +2962,7 @@ module gsd_cluster_tb;
       count_base_port_rsp[p] = 0;
     end
     for (int i = 0; i < 256; i++) tag_busy[i] = 1'b0;
+    for (int i = 0; i <= READY_RETURN_MAX; i++) after_last_longest[i] = 0;
   endfunction
 
 endmodule
