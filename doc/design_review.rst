@@ -6,8 +6,10 @@ for throughput, by reviewers who had no part in it. Each finding below came
 with a failing case, and the plan was fixed before the design work. A second
 review of the plan later added S1 to S4. R24 to R26 record, in the same form,
 the changes to the architecture made once the RTL and its first synthesis
-were in, and R27 and R28 those made after the first placement of the top. The table keeps each finding with its fix and the test or run that
-covers it. Bench runs are named as the testbench names them
+were in, and R27 and R28 those made after the first placement of the top.
+N1 to N14, in a table of their own at the end, come from the review of the
+changes made for the half-duplicate goal. The table keeps each finding with
+its fix and the test or run that covers it. Bench runs are named as the testbench names them
 (``+test=NAME``), and model runs by their ``make`` target.
 
 Findings
@@ -317,3 +319,139 @@ Findings
        entry (run 012). The integration notes give the outline, and it
        becomes a limit at RTL freeze.
      - floorplan check on the placed top (runs 012 and 013)
+
+Review of the entry-release change
+----------------------------------
+
+The attempts on the half-duplicate goal changed the architecture: a tracker
+entry is done when its operation enters the RMW unit (commit 5933b16), a
+coalescer entry is freed when its response is taken (commit 0caa0b1), and
+the accepted operation reads the scratchpad in its own cycle (commit
+b5c1db6). A reviewer who had no part in these changes read the requirements
+and the changed sections of the specification and the interface, and found
+no fault in retirement order, exactly-once retirement, the release of a
+coalescer entry on arrival or the scratchpad interlock. N1 to N14 are its
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - N1
+     - A stream whose adds all go to one slot retires at most one index
+       every two cycles, because one slot is never issued in consecutive
+       cycles, and the throughput claim did not say so.
+     - moderate
+     - The architecture's rule stands. The specification (section
+       Throughput) and the interface state the half rate (17.6 GB/s a tile).
+     - ``hazards`` (every tile at least 0.5 index a cycle into one slot;
+       each measures 0.500)
+   * - N2
+     - The chip bound L ≤ 11 was measured only with round trips spread over
+       6 to 11 cycles, and "the workload holds up to L = 20" was contradicted
+       by the fixed L = 20 figures.
+     - moderate
+     - The cycle model was run at fixed round trips and other spreads. The
+       workload needs every response within 19 cycles, and the half-duplicate
+       goal a spread no wider than 6 to 11 cycles or a fixed round trip of 18
+       or less (specification, section Tracker round trip; integration notes).
+     - ``python3 model/xbar_model.py --latency``
+   * - N3
+     - The long-latency check seemed to use the lifetime (14 + L) where the
+       formula needs the hold (12 + L), and at L = 20 the formula is capped at
+       the peak, so the run no longer tests it.
+     - moderate
+     - The testbench already takes the two cycles before the entry is taken
+       off the lifetime; the specification now says so. The run moves to
+       L = 30, where the formula binds, and fails if the measured hold no
+       longer exceeds the tracker.
+     - ``long_latency`` (214.51 GB/s against 214.57 on commit eceae4c)
+   * - N4
+     - The expected bands are wide, the half-duplicate band's lower edge lies
+       below the goal, and the figures divide by 0.909 ns, so the peak reads
+       281.63 GB/s.
+     - minor
+     - The bands stay at the model's figure with 1.5% either way, since the
+       goal itself is judged by sign-off's goals check at 280 GB/s. The
+       specification states the 281.63 GB/s peak.
+     - ``half_duplicate`` and sign-off's goals check
+   * - N5
+     - ``READY_RETURN_MAX`` has no margin at ``LANES`` = 4, and was exceeded
+       by one cycle between commits 5933b16 and b5c1db6 without a failing test.
+     - minor
+     - Met from the last retirement in both builds since b5c1db6 (one cycle
+       to spare at 8 lanes, none at 4). Accesses offered at d + 1 and d + 4
+       after the last retirement d must be taken by d + ``READY_RETURN_MAX``.
+       A four-lane copy of the run passed once; the bench builds 8 lanes only.
+     - ``scratchpad``
+   * - N6
+     - The throughput figures were from commit 0caa0b1, and b5c1db6 had no
+       synthesis, timing or throughput run.
+     - minor
+     - The testbench, the tile's flow and both levels' sign-off were run on
+       the RTL of b5c1db6 (runs 094 and later).
+     - every bench run; runs/088-entry-release.rst
+   * - N7
+     - If a lookup could still hit an entry in the cycle its response is
+       taken, its waiter bit would miss the copy into the response buffer,
+       the index would never retire, and the tile would stop.
+     - minor
+     - The RTL already excludes that entry from the compare. A message-model
+       variant allows the hit and must lose a waiter.
+     - ``make model`` (variant hit at arrival)
+   * - N8
+     - The pipeline model forwarded at distance 2 in a way that neither the
+       plan nor the RTL uses.
+     - minor
+     - The model now compares in cycle 8 and forwards the second add stage's
+       output at distance 2, as the RTL does.
+     - ``make model``; ``hazards``
+   * - N9
+     - The 12-cycle pipeline term of ``RST_N_MIN`` does not clear a flit
+       parked in a buffer.
+     - minor
+     - Every valid bit on the request and response paths resets
+       synchronously two edges after the fall; the specification says the
+       flits are cleared, and keeps the 12 cycles as margin.
+     - ``reset_core``, ``reset_both``
+   * - N10
+     - Stale detection is narrower now that a freed entry can be allocated
+       again from p + 2, and the rule that an allocation loads the waiter mask
+       with the new waiter alone was not written down.
+     - minor
+     - Both rules are stated (specification, section Coalescer), and the
+       integration notes require a mesh that never duplicates a response.
+       A freed entry must be allocated again for a new row of its bank, its
+       request on the mesh pin 10 cycles after the old response.
+     - ``hazards`` (entry reuse probe and read-back)
+   * - N11
+     - The interface did not state that ``coreT_done_last`` is low outside a
+       retirement.
+     - editorial
+     - Stated in the interface, section Index port and retirement.
+     - every bench run (done_last check)
+   * - N12
+     - The two documents defined Waiting from the request and from the
+       allocation, which decide differently for a repeat that arrives in the
+       cycle after an allocation.
+     - minor
+     - Both define it from the allocation, as the RTL does.
+     - no test yet: a repeat timed to the cycle after a reallocation was not
+       written, since the documents agreed only after the testbench work
+   * - N13
+     - Two unit tables did not add up to their totals.
+     - editorial
+     - Totals corrected, and the cells that the records do not place are
+       named.
+     - none
+   * - N14
+     - The 0.6% loss was placed in fill and drain, which the window leaves
+       out, and the 12-cycle limit was called the specification's.
+     - editorial
+     - Reworded.
+     - none

@@ -652,12 +652,14 @@ the peak, and the model a little less (277.0 GB/s), because a tracker that
 is exactly large enough leaves no room for a lost cycle.
 
 The testbench's long-latency run uses the workload's traffic with L fixed at
-20 and measures 276.92 GB/s on commit 0caa0b1. It measures the lifetime of
-a lone index itself (14 + L cycles from acceptance to retirement), takes off
+30 and measures 214.51 GB/s on commit eceae4c. It measures the lifetime of a
+lone index itself (14 + L cycles from acceptance to retirement), takes off
 the 2 cycles before the index reaches the lookup register to get the hold of
-12 + L, and checks its figure within 3% against 281.6 × 32 / (12 + L),
-capped at the peak. At L = 20 that is the peak, and the measured figure is
-1.7% below it.
+12 + L, and checks its figure within 3% against 281.63 × 32 / (12 + L) =
+214.57 GB/s. The run fails if the hold it measures no longer exceeds the
+tracker at its L, since the formula would then only give the peak. Until
+commit eceae4c the run used L = 20, where it measured 276.92 GB/s on commit
+0caa0b1 against the capped peak.
 
 Credits
 -------
