@@ -275,7 +275,7 @@ $(C)/cts/gsd_cluster.odb: $(C)/cts/inputs.sha $(C)/place/gsd_cluster.odb
 	cat $(C)/cts/metrics.json
 
 $(C)/route/inputs.sha: FORCE $(C)/cts/gsd_cluster.odb
-	$(call stamp,$@,$(C)/cts/gsd_cluster.odb $(CLUSTER_BE_SOURCES) flow/cluster/global_route.tcl flow/cluster/detail_route.tcl,)
+	$(call stamp,$@,$(C)/cts/gsd_cluster.odb $(CLUSTER_BE_SOURCES) flow/cluster/global_route.tcl flow/cluster/detail_route.tcl flow/cluster/clock_figures.tcl flow/cluster/port_skew.tcl,)
 
 $(C)/route/gsd_cluster.odb: $(C)/route/inputs.sha $(C)/cts/gsd_cluster.odb
 	$(call cluster_stage,flow/cluster/global_route.tcl) > $(C)/route/global_route.log
@@ -296,7 +296,7 @@ $(C)/eco1/route.spef: $(C)/eco1/extract.sha
 	EXTRACT_DEF=$(C)/route/gsd_cluster.def EXTRACT_SPEF=$@ $(call cluster_stage_open,flow/cluster/extract.tcl) > $(C)/eco1/extract.log
 
 $(C)/eco1/inputs.sha: FORCE $(C)/route/gsd_cluster.odb $(C)/eco1/route.spef
-	$(call stamp,$@,$(C)/route/gsd_cluster.odb $(C)/eco1/route.spef $(CLUSTER_BE_SOURCES) flow/cluster/eco1.tcl flow/cluster/eco_procs.tcl,)
+	$(call stamp,$@,$(C)/route/gsd_cluster.odb $(C)/eco1/route.spef $(CLUSTER_BE_SOURCES) flow/cluster/eco1.tcl flow/cluster/eco_procs.tcl flow/cluster/clock_figures.tcl flow/cluster/port_skew.tcl,)
 
 $(C)/eco1/gsd_cluster.odb: $(C)/eco1/inputs.sha $(C)/route/gsd_cluster.odb
 	$(call cluster_stage,flow/cluster/eco1.tcl) > $(C)/eco1/eco1.log
@@ -309,7 +309,7 @@ $(C)/eco/eco1.spef: $(C)/eco/extract.sha
 	EXTRACT_DEF=$(C)/eco1/gsd_cluster.def EXTRACT_SPEF=$@ $(call cluster_stage_open,flow/cluster/extract.tcl) > $(C)/eco/extract.log
 
 $(C)/eco/inputs.sha: FORCE $(C)/eco1/gsd_cluster.odb $(C)/eco/eco1.spef
-	$(call stamp,$@,$(C)/eco1/gsd_cluster.odb $(C)/eco/eco1.spef $(CLUSTER_BE_SOURCES) flow/cluster/eco.tcl flow/cluster/eco_procs.tcl,)
+	$(call stamp,$@,$(C)/eco1/gsd_cluster.odb $(C)/eco/eco1.spef $(CLUSTER_BE_SOURCES) flow/cluster/eco.tcl flow/cluster/eco_procs.tcl flow/cluster/clock_figures.tcl flow/cluster/port_skew.tcl,)
 
 $(C)/eco/gsd_cluster.odb: $(C)/eco/inputs.sha $(C)/eco1/gsd_cluster.odb
 	$(call cluster_stage,flow/cluster/eco.tcl) > $(C)/eco/eco.log

@@ -140,7 +140,81 @@ foreach column {0 1 2 3} {
   }
 }
 
-# The top's own sinks go to the band root of their column and strip. Column borders lie
+# The mesh units' port registers get roots of their own: the receive registers, the transmit
+# registers with their flit gate, and the rest of each receive unit (its buffer's gates and
+# pointers) on a third root. Below a band root the tree builder balances every register
+# against the deepest gate, and the transmit flit gate (128 registers over 150 um) held the
+# north band roots at the band's ends 25 to 45 ps after the mean of clk, port registers and
+# all (sign-off run 087). The receive roots hang on a buffer of their own at each end of the
+# band, so that the column buffers keep their loads and the tiles' clock pins stay together,
+# and the transmit roots, whose gated trees are the deepest, on the branch itself. The roots'
+# arrivals are set after the trees and again on the routed wires (port_skew.tcl).
+source [file join [file dirname [info script]] port_skew.tcl]
+set port_registers {}
+foreach pin [port_register_clock_pins] {
+  dict set port_registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+}
+set mesh_loads {}
+foreach iterm $loads {
+  set inst [$iterm getInst]
+  if {![regexp {^g_(rx|tx)\\?\[([0-9])\\?\]\.u_(rx|tx)/} [$inst getName] -> kind port]} {
+    continue
+  }
+  set on_port [dict exists $port_registers [$inst getName]]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[dict exists $port_registers [[$gated getInst] getName]]} {
+        set on_port 1
+      }
+    }
+  }
+  if {$on_port} {
+    dict lappend mesh_loads mesh_$kind$port $iterm
+  } elseif {$kind eq "rx"} {
+    dict lappend mesh_loads mesh_fifo$port $iterm
+  }
+}
+
+# Centre of each root's sinks, and of the receive side at each end
+set unit_place {}
+set end_sinks {}
+foreach unit [dict keys $mesh_loads] {
+  set unit_loads [dict get $mesh_loads $unit]
+  set x 0.0
+  set y 0.0
+  foreach iterm $unit_loads {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set x [expr {$x / [llength $unit_loads]}]
+  set y [expr {$y / [llength $unit_loads]}]
+  set end [expr {$x < $centre ? "west" : "east"}]
+  dict set unit_place $unit [list $x $y $end]
+  if {![string match mesh_tx* $unit]} {
+    dict lappend end_sinks $end $x
+  }
+}
+foreach end {west east} {
+  set xs [dict get $end_sinks $end]
+  set end_net($end) [clock_buffer clock_end_$end $trunk_master [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    [strip_row south 1] $branch($end)]
+}
+
+set mesh_roots {}
+foreach unit [lsort [dict keys $mesh_loads]] {
+  lassign [dict get $unit_place $unit] x y end
+  set feed [expr {[string match mesh_tx* $unit] ? $branch($end) : $end_net($end)}]
+  set side [expr {$y < $band_middle ? "south" : "north"}]
+  set unit_net [clock_buffer clock_$unit $trunk_master $x [strip_row $side 1] $feed]
+  foreach iterm [dict get $mesh_loads $unit] {
+    $iterm connect $unit_net
+  }
+  lappend mesh_roots [$unit_net getName]
+  utl::info FLW 52 "[$unit_net getName]: [llength [dict get $mesh_loads $unit]] sinks, fed by [$feed getName]."
+}
+
+# The top's other sinks go to the band root of their column and strip. Column borders lie
 # midway between the tile clock pins.
 set borders {}
 for {set column 1} {$column < 4} {incr column} {
@@ -148,7 +222,7 @@ for {set column 1} {$column < 4} {incr column} {
 }
 foreach iterm $loads {
   set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock] || [$iterm getNet] ne "NULL"} {
     continue
   }
   set box [$inst getBBox]
@@ -174,7 +248,7 @@ foreach key [array names band_net] {
   $root setLocation [expr {$x / max($count, 1)}] [[$root getBBox] yMin]
   utl::info FLW 51 "[$band_net($key) getName]: $count sinks."
 }
-set trunk_nets [lsearch -all -inline -not $trunk_nets clock_band*]
+set trunk_nets [lsearch -all -inline -not -regexp $trunk_nets {^clock_(band|mesh)}]
 detailed_placement
 
 # Double width and spacing on the trunk and the taps
@@ -197,7 +271,7 @@ foreach inst [$block getInsts] {
 set tree_options {-buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
   -root_buf BUFx12f_ASAP7_75t_SL -max_skew 30 -max_slew 50 -apply_ndr none}
 clock_tree_synthesis -clk_nets [concat $gated_nets [[[$block findBTerm cfg_clk] getNet] getName]] {*}$tree_options
-clock_tree_synthesis -clk_nets $band_roots {*}$tree_options
+clock_tree_synthesis -clk_nets [concat $band_roots $mesh_roots] {*}$tree_options
 file mkdir $build/cts
 report_cts > $build/cts/cts.rpt
 
@@ -209,8 +283,17 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_figures.tcl]
 write_clock_figures $build/cts/clock_tree.rpt
 
-# Port registers toward the median of their clock arrival, two rounds
-source [file join [file dirname [info script]] port_skew.tcl]
+# Roots first, then the other port registers at their leaves, two rounds. The band's trees
+# and the receive buffers, which hold half the registers of clk and so set its mean, go 16 ps
+# before the tiles' registers: routing brought the top 16 ps later against the tiles in run
+# 084, and the core-side ports, whose budgets count from that mean, pass through the tiles.
+# The mesh roots then go to their aims from that mean.
+balance_roots {^clock_band[0-9]_(north|south)$} -16 tiles mean 0
+balance_roots {^clock_mesh_fifo[0-9]$} -16 tiles mean 1
+foreach {kind aim} $mesh_aims {
+  balance_roots "^clock_mesh_$kind\[0-9\]\$" $aim clk middle 1
+}
+estimate_parasitics -placement
 foreach round {1 2} {
   if {[balance_port_registers $round] == 0} {
     break

@@ -24,7 +24,12 @@ set hold_margin 5
 unset_dont_touch [get_cells -quiet rst_n_trunk*_buffer]
 set_max_transition 280 [current_design]
 global_route -start_incremental
-set changed [fix_slew 2]
+
+# Mesh roots once more on the first round's wires, then slew and hold
+source [file join [file dirname [info script]] clock_figures.tcl]
+source [file join [file dirname [info script]] port_skew.tcl]
+set changed [trim_mesh_roots]
+incr changed [fix_slew 2]
 if {[sta::worst_slack -min -corner fast] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
   incr changed

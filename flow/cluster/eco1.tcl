@@ -19,13 +19,21 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+global_route -start_incremental
+
+# Mesh roots set again on these wires, ahead of the repairs, which then see their final clocks.
+# Routing moved the transmit registers up to 20 ps later against the mean of clk than the
+# tree stage had estimated.
+source [file join [file dirname [info script]] clock_figures.tcl]
+source [file join [file dirname [info script]] port_skew.tcl]
+trim_mesh_roots
+
 # Setup by sizing and threshold swaps with the logic kept, below a margin of 10 ps (the
 # response allocator's paths ended at +0.1 ps with none, run 069), then hold below 8 ps. With
 # the flow's own extraction, the mesh input paths read about 20 ps better than at sign-off and
 # needed that much more margin (runs 075, 077); on sign-off's extraction they need none.
 set hold_margin 8
 set setup_margin 10
-global_route -start_incremental
 if {[sta::worst_slack -max -corner slow] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 }

@@ -45,4 +45,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Clock figures on the global routes
+source [file join [file dirname [info script]] clock_figures.tcl]
+source [file join [file dirname [info script]] port_skew.tcl]
+write_clock_figures $build/route/clock_tree.rpt
+report_port_register_spread $build/route/port_skew.rpt
+
 write_db $build/route/global.odb
