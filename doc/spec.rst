@@ -1050,13 +1050,13 @@ below 40 µm, for the clock, register port and test entry (run 012). Each
 core port's buffer is placed in front of its port before global placement,
 and the port strips are blocked until placement ends, because the placer
 drew the buffers up into the band and filled the strips with mesh logic.
-Only one M8 strap crosses each port strip, so the other net's rails there
-were fed from the channels alone, about 130 µm apart, and sign-off read a
-drop of 3.8% on VDD in the north strip and 2.4% on VSS in the south one (run
-059, against 1.9%). Each rail in a port strip therefore has an M6 strap along
+No M8 strap crosses a port strip, so the strips are fed through M7. The
+tiles' dense M7 straps of both nets run on over the strip in front of each
+tile to the die edge, and each rail in a port strip has an M6 strap along
 it, as tall as the via stacks' landing pads, with a via to every M7 strap of
-its net that crosses it: the tiles' dense M7 straps reach over the strips.
-Sign-off's drop then passes (run 061). Each tile's crossbar tap and queue slots sit in the cell strip at
+its net that crosses it. Fed from the channels alone, about 130 µm apart,
+the strips' rails had dropped 3.8% on VDD in the north strip and 2.4% on VSS
+in the south one (run 059, against 1.9%). Each tile's crossbar tap and queue slots sit in the cell strip at
 that tile's column, beside its inner edge. The mesh receive and transmit
 units of ports 0 and 1 are held to the band's first 150 µm and those of
 ports 2 and 3 to its last 150 µm, beside their pins (run 013). The response

@@ -18,7 +18,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set m7_width 0.544
 set m7_band_pitch [setting GRID_M7_BAND_PITCH 5.376]
 set m7_tile_pitch 1.408
+# M8 is at the technology's maximum width of 2 um, so it is made denser rather than wider. At
+# the M9 pitch of 10 um a net, each tile copy's 29.73 mW crossing M7 and the mesh from the bumps
+# gave the copies' pins up to 6.8 mV of drop (run 087); at 6.25 um the nets stand 1.125 um apart.
 set m8_width 2.0
+set m8_pitch [setting GRID_M8_PITCH 6.25]
 set m9_width 4.0
 set mesh_pitch [setting GRID_MESH_PITCH 10.0]
 set bump_pitch 50.0
@@ -36,22 +40,24 @@ set y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
 
 # The mesh pitch divides the bump pitch, and each bump sits midway between a VDD and a VSS strap,
 # so every pad covers as many straps of one net as of the other
-if {abs(fmod($bump_pitch, $mesh_pitch)) > 1e-6} {
-  utl::error FLW 22 "Mesh pitch $mesh_pitch does not divide the bump pitch $bump_pitch."
+foreach pitch [list $mesh_pitch $m8_pitch] {
+  if {abs(fmod($bump_pitch, $pitch)) > 1e-6} {
+    utl::error FLW 22 "Mesh pitch $pitch does not divide the bump pitch $bump_pitch."
+  }
 }
 proc mesh_offset {bump_origin core_origin pitch} {
   set first [expr {$bump_origin - $pitch / 4 - $core_origin}]
   return [expr {$first - floor($first / $pitch) * $pitch}]
 }
 set m9_offset [mesh_offset $x0 [expr {double([$core xMin]) / $dbu}] $mesh_pitch]
-set m8_offset [mesh_offset $y0 [expr {double([$core yMin]) / $dbu}] $mesh_pitch]
+set m8_offset [mesh_offset $y0 [expr {double([$core yMin]) / $dbu}] $m8_pitch]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_band_pitch \
   -spacing [expr {$m7_band_pitch / 2 - $m7_width}] -offset 2.0 -starts_with POWER -snap_to_grid -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $mesh_pitch -spacing [expr {$mesh_pitch / 2 - $m8_width}] \
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -spacing [expr {$m8_pitch / 2 - $m8_width}] \
   -offset $m8_offset -starts_with POWER -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $mesh_pitch -spacing [expr {$mesh_pitch / 2 - $m9_width}] \
   -offset $m9_offset -starts_with POWER -extend_to_boundary
@@ -74,15 +80,253 @@ add_pdn_connect -grid tile -layers {M7 M8}
 
 pdngen
 
-# Port strips: the rows between each core-side tile edge and the die edge. Only one M8 strap
-# crosses each strip, so the other net's M7 stubs there reach no M8, and its rails were fed
-# from the channels alone, 130 um apart: sign-off read 3.8% drop on VDD in the north strip and
-# 2.4% on VSS in the south one (run 059). Each rail in a strip gets an M6 strap along it, on the
-# landing pads of its own via stacks, with a via to every M7 strap of its net that crosses it:
-# the tiles' straps, which run over the strips, and the band's at the channels.
-set strip_edge [expr {round(1.35 * $dbu)}]
+proc via_layers {box} {
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$box getTechVia]
+  }
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
 set die_top [$die yMax]
 set m6 [[ord::get_db_tech] findLayer M6]
+set m7 [[ord::get_db_tech] findLayer M7]
+set m7_half [expr {round($m7_width * $dbu / 2)}]
+
+# Tile straps over the port strips. The band's straps stop at the tiles and leave short stubs
+# over the strip in front of each tile, and the tiles' straps stopped 1 to 4 um short of it, so
+# a net whose M8 missed the strip was fed there from the channels alone, 130 um apart (run 087:
+# 1.9% on VDD in the north strip). The stubs go with their vias to M7, and every tile strap of
+# both nets runs on to the die edge. No mesh strap crosses a strip, and pdngen lays a thin M8
+# strap of each net along it that reaches only the channels' straps; those go too.
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend tiles [$inst getBBox]
+  }
+}
+set reach [expr {10 * $dbu}]
+set m8_height [expr {round($m8_width * $dbu)}]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set thin {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M8" && [$wire yMax] - [$wire yMin] < $m8_height} {
+        lappend thin $wire
+      }
+    }
+  }
+  set thin_vias {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] || "M8" ni [via_layers $wire]} {
+        continue
+      }
+      foreach strap $thin {
+        if {[$wire xMin] >= [$strap xMin] && [$wire xMax] <= [$strap xMax]
+            && [$wire yMin] >= [$strap yMin] && [$wire yMax] <= [$strap yMax]} {
+          lappend thin_vias $wire
+          break
+        }
+      }
+    }
+  }
+  foreach wire [concat $thin_vias $thin] {
+    odb::dbSBox_destroy $wire
+  }
+
+  set stubs {}
+  set tile_straps {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $m7} {
+        continue
+      }
+      foreach tile $tiles {
+        if {[$wire xMin] < [$tile xMin] || [$wire xMax] > [$tile xMax]} {
+          continue
+        }
+        set long [expr {[$wire yMax] - [$wire yMin] > $reach}]
+        if {[$tile yMax] < $die_top / 2} {
+          if {[$wire yMax] <= [$tile yMin]} {
+            lappend stubs $wire
+          } elseif {$long && [$wire yMin] < [$tile yMin] + $reach} {
+            lappend tile_straps [list $swire $wire [$die yMin] [$wire yMax]]
+          }
+        } else {
+          if {[$wire yMin] >= [$tile yMax]} {
+            lappend stubs $wire
+          } elseif {$long && [$wire yMax] > [$tile yMax] - $reach} {
+            lappend tile_straps [list $swire $wire [$wire yMin] $die_top]
+          }
+        }
+      }
+    }
+  }
+  set upper_vias {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] || "M7" ni [via_layers $wire]} {
+        continue
+      }
+      foreach stub $stubs {
+        if {[$wire xMin] >= [$stub xMin] && [$wire xMax] <= [$stub xMax]
+            && [$wire yMin] >= [$stub yMin] && [$wire yMax] <= [$stub yMax]} {
+          lappend upper_vias $wire
+          break
+        }
+      }
+    }
+  }
+  set pin_shapes {}
+  foreach port [$net getBTerms] {
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        foreach stub $stubs {
+          if {[$box getTechLayer] eq $m7 && [$box xMin] >= [$stub xMin] && [$box xMax] <= [$stub xMax]
+              && [$box yMin] >= [$stub yMin] && [$box yMax] <= [$stub yMax]} {
+            lappend pin_shapes $box
+            break
+          }
+        }
+      }
+    }
+  }
+  foreach box $pin_shapes {
+    odb::dbBox_destroy $box
+  }
+  foreach wire [concat $upper_vias $stubs] {
+    odb::dbSBox_destroy $wire
+  }
+  foreach strap $tile_straps {
+    lassign $strap swire wire bottom top
+    set left [$wire xMin]
+    set right [$wire xMax]
+    odb::dbSBox_destroy $wire
+    odb::dbSBox_create $swire $m7 $left $bottom $right $top STRIPE
+  }
+  utl::info FLW 25 "$net_name: [llength $thin] thin M8 straps with [llength $thin_vias] vias, [llength $stubs] M7 stubs with [llength $upper_vias] vias and [llength $pin_shapes] pin shapes taken off the port strips, [llength $tile_straps] tile straps carried to the die edge."
+}
+
+# West channel VSS straps. The channel's VSS rails had their first stack 4.7 um from the band's
+# west end and their last 3.1 um short of the corner rows' east end, where VDD has stacks at 3.1
+# and 8.5 um. The clock trunk's first buffers and the receive logic of mesh port 0 sit there and
+# gave the worst VSS drop of the top (run 087). Two more VSS straps, at 1.488 and 7.12 um, get
+# the stacks, landing pads and M8 vias of the band's VSS strap between them. They cover only
+# the corner rows and the band's cell strips, because the clock trunk and the register port
+# climb the open channel between them on M6 and M7.
+set west_straps {1.488 7.12}
+set vss [$block findNet VSS]
+set reference NULL
+set vss_m8 {}
+foreach swire [$vss getSWires] {
+  foreach wire [$swire getWires] {
+    if {[$wire isVia]} {
+      continue
+    }
+    if {[$wire getTechLayer] eq $m7 && [$wire yMin] == [$die yMin] && [$wire yMax] == $die_top
+        && ($reference eq "NULL" || [$wire xMin] < [$reference xMin])} {
+      set reference $wire
+    } elseif {[[$wire getTechLayer] getName] eq "M8"} {
+      lappend vss_m8 [list [$wire yMin] [$wire yMax]]
+    }
+  }
+}
+set reference_x [expr {([$reference xMin] + [$reference xMax]) / 2}]
+set reference_vias {}
+set reference_fills {}
+foreach swire [$vss getSWires] {
+  foreach wire [$swire getWires] {
+    if {([$wire xMin] + [$wire xMax]) / 2 != $reference_x} {
+      continue
+    }
+    if {[$wire isVia] && [lindex [via_layers $wire] 0] in {M2 M3 M4 M5 M6 M7}} {
+      lappend reference_vias $wire
+    } elseif {![$wire isVia] && [$wire getWireShapeType] eq "DRCFILL"} {
+      lappend reference_fills $wire
+    }
+  }
+}
+
+# Row groups under the new straps that hold a VSS M8 strap, each widened by a row and out to the
+# M8 straps at its edges
+set channel_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] < round([lindex $west_straps 0] * $dbu) - $m7_half
+      && [$box xMax] > round([lindex $west_straps end] * $dbu) + $m7_half} {
+    lappend channel_rows [list [$box yMin] [$box yMax]]
+  }
+}
+set groups {}
+foreach row [lsort -integer -index 0 $channel_rows] {
+  lassign $row low high
+  if {[llength $groups] > 0 && [lindex $groups end 1] >= $low} {
+    lset groups end 1 [expr {max([lindex $groups end 1], $high)}]
+  } else {
+    lappend groups [list $low $high]
+  }
+}
+set row_height [expr {[lindex $channel_rows 0 1] - [lindex $channel_rows 0 0]}]
+set spans {}
+foreach group $groups {
+  set low [expr {max([$die yMin], [lindex $group 0] - $row_height)}]
+  set high [expr {min($die_top, [lindex $group 1] + $row_height)}]
+  set inside 0
+  foreach strap $vss_m8 {
+    lassign $strap bottom top
+    if {$bottom >= $low && $top <= $high} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    continue
+  }
+  foreach strap $vss_m8 {
+    lassign $strap bottom top
+    if {$bottom < $high && $top > $low} {
+      set low [expr {min($low, $bottom)}]
+      set high [expr {max($high, $top)}]
+    }
+  }
+  lappend spans [list $low $high]
+}
+
+set swire [odb::dbSWire_create $vss ROUTED]
+set vias 0
+foreach x_um $west_straps {
+  set x [expr {round($x_um * $dbu)}]
+  foreach span $spans {
+    lassign $span low high
+    odb::dbSBox_create $swire $m7 [expr {$x - $m7_half}] $low [expr {$x + $m7_half}] $high STRIPE
+    foreach via $reference_vias {
+      if {[$via yMin] >= $low && [$via yMax] <= $high} {
+        set block_via [$via getBlockVia]
+        if {$block_via eq "NULL"} {
+          set block_via [$via getTechVia]
+        }
+        lassign [$via getViaXY] via_x via_y
+        odb::dbSBox_create $swire $block_via [expr {$x + $via_x - $reference_x}] $via_y STRIPE
+        incr vias
+      }
+    }
+    foreach fill $reference_fills {
+      if {[$fill yMin] >= $low && [$fill yMax] <= $high} {
+        odb::dbSBox_create $swire [$fill getTechLayer] [expr {$x + [$fill xMin] - $reference_x}] [$fill yMin] \
+          [expr {$x + [$fill xMax] - $reference_x}] [$fill yMax] DRCFILL
+      }
+    }
+  }
+}
+utl::info FLW 26 "VSS: [llength $west_straps] straps in the west channel over [llength $spans] row groups, $vias vias copied from the strap at [format %.3f [expr {double($reference_x) / $dbu}]] um."
+
+# Port strips: the rows between each core-side tile edge and the die edge. Each rail in a strip
+# gets an M6 strap along it, on the landing pads of its own via stacks, with a via to every M7
+# strap of its net that crosses it: the tiles' straps, which reach the die edge, and the band's
+# at the channels. With the channels' straps alone sign-off read 3.8% drop on VDD in the north
+# strip and 2.4% on VSS in the south one (run 059).
+set strip_edge [expr {round(1.35 * $dbu)}]
 set strap_via [$block findVia via6_7_544_54_1_1_66_66]
 if {$strap_via eq "NULL"} {
   utl::error FLW 23 "The grid has no M6 to M7 via of one cut."
