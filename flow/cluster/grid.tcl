@@ -214,8 +214,9 @@ foreach net_name {VDD VSS} {
 # and 8.5 um. The clock trunk's first buffers and the receive logic of mesh port 0 sit there and
 # gave the worst VSS drop of the top (run 087). Two more VSS straps, at 1.488 and 7.12 um, get
 # the stacks, landing pads and M8 vias of the band's VSS strap between them. They cover only
-# the corner rows and the band's cell strips, because the clock trunk and the register port
-# climb the open channel between them on M6 and M7.
+# the band's cell strips, because the clock trunk and the register port climb the open channel
+# on M6 and M7, and because over the corner rows their stacks closed the vertical tracks that
+# some 570 nets need to pass tile 0's southwest corner (global route stopped there at 158%).
 set west_straps {1.488 7.12}
 set vss [$block findNet VSS]
 set reference NULL
@@ -280,7 +281,7 @@ foreach group $groups {
       set inside 1
     }
   }
-  if {!$inside} {
+  if {!$inside || $low == [$die yMin]} {
     continue
   }
   foreach strap $vss_m8 {
