@@ -1428,29 +1428,40 @@ The ports' budgets count from the mean clock arrival at the registers of
 ``clk``, and every register on a port path must lie within 5% of the period
 (45.5 ps) of that mean at every corner. The tree builder balances gated
 against free branches coarsely: the receive data registers of mesh port 3
-were clocked about 95 ps before the mean (runs 055 and 056). After the trees
-are built, each leaf buffer whose port registers all arrive early gets
-buffers in front of it, about 20 ps each, until its latest port register
-nears the median of all port registers; a buffer higher in the tree would
-delay whole branches, so only leaves get them. The port registers' own mean
-lies about 20 ps after the mean of every register, and the latest port
-register (``g_tx[0].u_tx/flit_q[42]``, at the band's west end) sets the
-spread: 44.6 ps at SS in the routed top of run 084, 32.2 ps after the tree.
+were clocked about 95 ps before the mean (runs 055 and 056). Until commit
+9cdad3a a later step put buffers in front of each leaf whose port registers
+all arrived early, aiming at the median of the port registers, which lay
+about 20 ps after the mean of every register. It could only delay early
+groups, and the latest port register (``g_tx[0].u_tx/flit_q[42]``, at the
+band's west end) set a spread of 44.6 ps at SS (run 084), and 57.8 ps on
+the tile of commit 0caa0b1 (run 093).
 
-.. list-table:: Clock tree of the routed top at SS (sign-off run 087, own clock report)
+Now a buffer at each end of the band feeds the roots of the two ports'
+receive registers and receive buffers, and the transmit roots hang on the
+branch net. After the trees are built, each port root is aimed at a set
+offset from the mean arrival of every ``clk`` register: the receive
+registers 8 ps before it, where the 360 ps input budget leaves setup room
+and the mesh inputs need less hold delay, the transmit registers 6 ps after
+it, and the band's and receive buffers' roots with the tiles' registers.
+An early root gets delay buffers in front of it (about 12 ps each), and a
+late root moves one level up the trunk. Both ECO rounds trim each root again
+by whole buffers on the extracted wires. The routed top of run 100 keeps its
+port registers within 20.5 ps of the mean at SS and 17.0 ps at FF.
+
+.. list-table:: Clock tree of the routed top at SS (sign-off run 101, own clock report)
    :header-rows: 1
    :widths: 60 40
 
    * - item
      - figure
    * - tile clock pins
-     - 377.0 to 393.0 ps (15.9 ps apart)
+     - 385.2 to 401.7 ps (16.6 ps apart)
    * - tile registers
-     - 542.4 to 587.0 ps, tile means within 16.3 ps
+     - 557.2 to 603.8 ps, tile means within 16.7 ps
    * - top registers, 16,830
-     - 526.0 to 606.6 ps, mean 562.1 ps
+     - 558.9 to 607.6 ps, mean 582.0 ps
    * - insertion, largest
-     - 606.6 ps
+     - 607.6 ps
 
 .. list-table:: Clock targets
    :header-rows: 1

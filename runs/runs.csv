@@ -93,3 +93,11 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 092,2026-12-25,cluster,eco,,,,,,,,top on the run 090 tile: the second ECO round stopped at a held net of the reset trunk; fixed by commit aae5985 (runs/088-entry-release.rst)
 093,2026-12-25,cluster,final,6.7,0.0,8.0,0,0,12089.7,70.1,top on the run 090 tile after commit aae5985: port skew 57.8 ps at SS with 178 registers beyond 45.45; 8591 hold buffers (runs/088-entry-release.rst)
 094,2026-12-25,tile,final,12.3,0.0,8.0,0,0,11217.2,68.9,tile flow on commit b5c1db6 (scratchpad read from the accepted op): 66909 cells (runs/088-entry-release.rst)
+095,2026-12-25,cluster,cts,,,,,,,,five trials of the port registers' clock on the run 084 tile (mesh roots and aims): 30.7 to 39.8 ps after the tree or 36.0 ps routed; rejected (runs/095-cluster-port-roots-and-grid.rst)
+096,2026-12-25,cluster,final,12.3,0.0,7.5,1,0,,,mesh units on clock roots of their own aimed at the mean of clk (commit 9cdad3a) on the run 084 tile: port skew 19.6 ps at SS and 14.7 at FF (sign-off timing group 18.7); 6641 ECO hold buffers (runs/095-cluster-port-roots-and-grid.rst)
+097,2026-12-25,cluster,final,9.9,0.0,7.9,0,0,12548.5,72.8,grid with the tiles' straps across the port strips and west VSS straps (commit 6993c40) on the run 093 build: drop VDD 0.827% and VSS 0.935% (sign-off power and drop with the tile's power); DRC and LVS pass (runs/095-cluster-port-roots-and-grid.rst)
+098,2026-12-25,tile,signoff,18.2,,7.8,0,0,11217,68.9,whole sign-off of the tile of commit b5c1db6 (flow run 094): SIGNOFF PASS; drop 0.216% (runs/095-cluster-port-roots-and-grid.rst)
+099,2026-12-25,cluster,route,,,,,,,,top with the new roots and grid merged: global route stopped at tile 0's southwest corner (158%) under the west straps' stacks; straps kept over the band only by commit d16833b (runs/095-cluster-port-roots-and-grid.rst)
+100,2026-12-25,cluster,final,29.4,0.0,5.8,0,0,12208.4,70.8,top on the run 094 tile after commit d16833b: port skew 20.5 ps at SS and 17.0 at FF; 7317 + 462 ECO hold buffers (runs/095-cluster-port-roots-and-grid.rst)
+101,2026-12-25,cluster,signoff,,,,,,,,whole sign-off of the run 100 layout: killed by the out-of-memory handler after 8 minutes; its first checks passed and its netlist and parasitics gave the flat timing and clock report (runs/095-cluster-port-roots-and-grid.rst)
+102,2026-12-25,cluster,signoff,,,,,0,12208,70.8,sign-off's layout group on the run 100 layout: placement grid power drop and routing pass; drop VDD 1.07% and VSS 1.44% (southwest corner rows) at the virus power; per copy within 1.21% at 1.25 times (runs/095-cluster-port-roots-and-grid.rst)

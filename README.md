@@ -7,74 +7,97 @@ row into a slot of its scratchpad as eight FP32 or sixteen bfloat16 values. The 
 levels: eight copies of the hardened tile `gsd_tile` and the top `gsd_cluster`, which holds the
 mesh ports, the response crossbar, the request arbiter and the register port.
 
-![The routed cluster: eight tiles around the band with the top's logic (run 084)](doc/img/gsd_cluster.png)
+![The routed cluster: eight tiles around the band with the top's logic (run 100)](doc/img/gsd_cluster.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the chip team's notes are in
-[doc/integration.rst](doc/integration.rst).
+[doc/integration.rst](doc/integration.rst). The power grid and the IR report are in
+[doc/power.rst](doc/power.rst).
 
 ## Status
 
-Not signed off: one project goal is open (SIGNOFF OPEN). The RTL is frozen at commit e00bf5d. The tile signs
-off: `signoff run signoff/gsd_tile.toml` ends in SIGNOFF PASS (runs 038, 058 and 085), and its RTL,
-constraints and flow are unchanged since. Both levels go to GDS in CI.
+Not signed off. The figures below come from commit d16833b, whose tile and top were built in
+one working build. The tile's whole sign-off (run 098) ends in SIGNOFF PASS. The top's whole
+sign-off of this layout (run 101) was killed by the machine's out-of-memory handler 8 minutes
+in, while other runs shared the machine. Its lock, design, structure, placement, size and
+crossings checks had passed and its netlist and parasitics had been written, and it was not run
+again in this session. Sign-off's layout group (run 102: placement, grid, power, drop, routing)
+passed on the same layout, and the project's flat timing and clock report read run 101's
+netlist and parasitics. Sign-off's timing, function and decks groups have not judged this
+layout of the top; CI ran the function checks of both levels on the RTL. The last whole
+sign-off of the top, run 087 on the run 084 layout, passed every check but the half-duplicate
+goal.
 
-The top's whole sign-off of the layout of this commit (run 087, flow run 084, both modes, all
-corners, DRC over 377 windows) ends in SIGNOFF OPEN: 29 checks pass and only the project's own
-half-duplicate goal is open (271.14 GB/s against 280). It passes slack (+10.9 ps setup at SS,
-+8.1 ps hold at FF), clocks (port registers within 44.6 ps of the mean arrival at every register, against 45.5 ps),
-electrical (no slew miss, worst 0.278 ns against 0.32, every port buffered), IR drop (1.53%
-against 1.9%), DRC, LVS by trace, levels and the rest. Every open item stands in
-`signoff/pending` with its figure. Run 087 judged the testbench of commit 94108af. The later
-check of `coreT_done_last` changes no RTL or layout, and was run by the bench in both
-simulators and by sign-off's bench and mutants checks at the tile level, not by a whole
-sign-off.
+The RTL was frozen at commit e00bf5d. The freeze was lifted for one cause, the half-duplicate
+goal, which the goals report of sign-off run 087 left at 271.14 GB/s against 280. Two attempts
+went in, each predicted on the cycle model first: a tracker entry is done when its op enters
+the RMW unit (commit 5933b16, 277.90 GB/s against the model's 280.1), and a coalescer entry is
+freed when its response is taken (commit 0caa0b1, 280.91 GB/s against 280.3). A review of the
+changed sections found that a response reached its scratchpad write 13 cycles after the mesh
+pin, against the 12 allowed, so the RMW unit now reads from the accepted op (commit b5c1db6).
+The records are runs/088-entry-release.rst and runs/095-cluster-port-roots-and-grid.rst.
 
 Closed:
 
-- the specification, the interface and the review table (R1 to R28, and S1 to S4 of the second review);
-- both protocol models (`make model`), and the workload's locked throughput goal in the testbench;
-- mutants and coverage at both levels, with a test-mode phase in the `reset_both` run that
-  catches test_mode inverted at a reset bypass. Of the mutants that survive sign-off's draw, one
-  (the tile's `retire_last`) is caught by a testbench check of `coreT_done_last`, three are
-  proved equivalent (`make mutant-proofs`), and one, the tile's `busy_q` in `back_empty`, is
-  argued equivalent and not proved (specification, section Verification);
-- the tile: SIGNOFF PASS at every check that applies (runs 038, 058 and 085), with the drop at 0.189% of its 0.5% share;
-- the top (run 087): every check of sign-off but the half-duplicate goal;
-- placement of both levels within 5% of the period at SS: the top at +42.7 ps with ideal clocks
-  (run 084), since the mesh regions guide global placement only and the response allocator is
-  held to the band's middle there (runs/066-cluster-placement-repair.rst). Its hold with ideal
-  clocks after placement is -0.009 ps, printed as -0.0, and is repaired after the tree;
-- the top's ECO and final figures on parasitics extracted from the DEF as sign-off extracts
-  them, which read the routed top within 0.4 ps of sign-off (runs/084-cluster-eco-extraction.rst);
-- flat timing of both levels across the hierarchy (own script, on the netlists and parasitics
-  of sign-off runs 085 and 087): setup at SS and hold at FF met in both modes.
+- the specification, the interface and the review tables (R1 to R28, S1 to S4, and N1 to N14
+  of the review of the entry-release change);
+- both protocol models (`make model`, seven variants that must fail), and all three throughput
+  figures in the testbench: workload 281.42 GB/s, half duplicates 280.91 GB/s (goal 280),
+  random ports 256.63 GB/s;
+- mutants and coverage at both levels (sign-off's function checks in CI on commit d16833b): no
+  tile mutant survives, and the top's three survivors are proved equivalent
+  (`make mutant-proofs`);
+- the tile: SIGNOFF PASS (run 098), setup +18.2 ps, hold +7.8 ps, drop 0.216% of its 0.5%;
+- the top (runs 100 to 102): routed at +29.4 ps setup and +5.8 ps hold on sign-off's extraction,
+  overflow 0 and no router violation; sign-off's placement, structure, crossings and layout
+  checks pass;
+- port registers within 20.5 ps of the mean clock arrival at SS and 17.0 ps at FF in the flow
+  (limit 45.45 ps; 44.6 ps in run 087), since each mesh unit has a clock root of its own aimed
+  at that mean (runs/095-cluster-port-roots-and-grid.rst);
+- the top's grid hot spots in the port strips and at the band's west end (doc/power.rst);
+- flat timing of both levels across the hierarchy on the netlists and parasitics of sign-off
+  runs 098 and 101 (own script): func setup +18.2 ps (+44.2 ps across a tile edge), func hold
+  +6.2 ps (+20.8), shift hold +5.0 ps (+19.1), shift setup +293.5 ps;
+- the clock report on the same runs: insertion 602.1 ps to the northeast tile (607.6 ps
+  largest, limit 650), skew across the tiles' registers 46.6 ps (limit 120);
+- CI on a clean clone of commit d16833b ("ci: every check passed").
 
 Open:
 
-- the project goal of 280 GB/s at exactly half duplicates (271.14 GB/s), which the 32-entry
-  tracker of the specification does not allow at a mesh round trip of up to 11 cycles.
+- the top's whole sign-off of this layout (run 101 was killed, see above), and the clean
+  `make signoff` from an empty build folder, which signs the design off: neither ran to its end
+  in this session (the rebuild and both sign-offs take about four hours here);
+- the ECO adds 7,779 hold buffers (5,252 in run 084): fewer at the mesh inputs, more on scan
+  inputs, whose chains now hop between clock roots that part at the band's end buffers;
+- hot spots of the power document that remain: the southwest corner rows, now the top's worst
+  VSS point (the west straps cover the band only, since over the corner rows they closed the
+  routing), and the heavy clock buffers sharing rail stretches at the column taps and the
+  centre buffer (the spreading step was not written);
+- the hand-off (`make handoff`) was built only from runs 085 and 087, and release 1.0 has not
+  been run.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 909 ps, slack >= 0 | tile +26.7 ps; top +10.9 ps at sign-off, +10.5 ps by the flow, after placement +42.7 ps with ideal clocks | run 038; runs 087, 084 |
-| hold at FF | slack >= 0 | tile +5.0 ps; top +8.1 ps at sign-off (mesh1_rsp_flit[241] into its receive register), +8.1 ps by the flow | run 038; runs 087, 084 |
-| flat timing of both levels (own script, sign-off's routed netlists and extracted wires) | slack >= 0 | met in both modes: func setup at SS +10.9 ps worst (+56.1 ps across a tile edge), func hold at FF +5.0 ps (+19.2 ps across an edge), shift hold at FF +6.1 ps (+15.9 ps) | sign-off runs 085 and 087, `make -f scripts/analysis.mk flat-timing` |
-| workload throughput (power virus) | >= 280 GB/s | 281.44 GB/s | testbench, commit e00bf5d |
-| half-duplicate throughput (project goal) | >= 280 GB/s | 271.14 GB/s (open) | testbench, commit e00bf5d |
-| random-port stress | 244 to 252 GB/s expected | 247.02 GB/s | testbench, commit e00bf5d |
-| port registers against their mean clock arrival | within 5% of the period (45.5 ps) at every corner | 44.6 ps at SS, 41.8 ps at TT, 40.5 ps at FF | run 087 |
-| mesh input to scratchpad write | <= 12 cycles | 12 cycles | specification, section Pipeline |
-| insertion delay to the registers | <= 650 ps | 574.8 ps to the northeast tile's registers, 606.6 ps largest, at SS | own clock report on sign-off runs 085 and 087 |
-| skew across the tiles' registers | <= 120 ps | 44.6 ps at SS (542.4 to 587.0 ps); tile means within 16.3 ps, tile clock pins within 15.9 ps | own clock report on sign-off runs 085 and 087 |
-| tile utilization | 70% | 68.4% | run 038 |
-| outline | about 1.8:1, channels <= 10 um | 564.948 x 327.780 um, 1.72:1, channels 9.6 to 9.9 um; port strips added after RTL freeze | specification, section Floorplan |
-| SLVT share | <= 35% of cells | tile 6.1%; top 4.2% synthesized, 16.9% routed | runs 010, 084 |
-| static IR drop, tile (at the virus power) | <= 0.5% | 0.189% (1.32 mV, worst rail) | run 038 |
-| static IR drop, top (at the virus power) | <= 1.9% | VDD 1.53% (10.7 mV), VSS 1.20% (8.41 mV), fed at the bumps | run 087 |
-| cells (synthesized, as sign-off's size check counts them) | tile <= 74,000, top <= 50,000 | tile 58,443; top 40,556 (40,313 without buffers and ties). Routed, with the tree, repair and ECO cells: tile 65,801, top 76,587 | run 001; run 087; runs 038, 084 |
+| core clock, setup at SS (0.63 V, 100 C) | 909 ps, slack >= 0 | tile +18.2 ps at sign-off; top +29.4 ps by the flow on sign-off's extraction, after placement +57.1 ps with ideal clocks | runs 098; 100 |
+| hold at FF | slack >= 0 | tile +7.8 ps at sign-off; top +5.8 ps by the flow on sign-off's extraction | runs 098; 100 |
+| flat timing of both levels (own script, sign-off's routed netlists and extracted wires) | slack >= 0 | met in both modes: func setup +18.2 ps (+44.2 ps across a tile edge), func hold +6.2 ps (+20.8 ps), shift hold +5.0 ps (+19.1 ps) | sign-off runs 098 and 101, `make -f scripts/analysis.mk flat-timing` |
+| workload throughput (power virus) | >= 280 GB/s | 281.42 GB/s | testbench, commit b5c1db6 and later |
+| half-duplicate throughput (project goal) | >= 280 GB/s | 280.91 GB/s | testbench, commit 0caa0b1 and later |
+| random-port stress | 253 to 261 GB/s expected | 256.63 GB/s | testbench |
+| long round trip (L = 30) | 281.63 x 32 / (12 + L) = 214.57 GB/s within 3% | 214.51 GB/s | testbench, commit eceae4c |
+| port registers against their mean clock arrival | within 5% of the period (45.5 ps) at every corner | 20.5 ps at SS, 17.0 ps at FF (flow report, measured as sign-off measures); 44.6 ps at SS in sign-off run 087 | run 100 |
+| mesh input to scratchpad write | <= 12 cycles | 12 cycles since commit b5c1db6 (13 before) | specification, section Pipeline |
+| insertion delay to the registers | <= 650 ps | 602.1 ps to the northeast tile's registers, 607.6 ps largest, at SS | own clock report on sign-off runs 098 and 101 |
+| skew across the tiles' registers | <= 120 ps | 46.6 ps at SS; tile means within 16.7 ps, tile clock pins within 16.6 ps | own clock report on sign-off runs 098 and 101 |
+| tile utilization | 70% | 68.9% | run 094 |
+| outline (die-area goals) | tile <= 16,660 um2, cluster <= 185,200 um2 | tile 16,656 um2 (129.06 um square); cluster 185,178 um2 (564.948 x 327.780 um) | runs 098, 101 |
+| SLVT share | <= 35% of cells | tile 8.8% synthesized, 5.9% routed; top 4.1% synthesized, 15.2% routed | own script on runs 094 and 100 |
+| static IR drop, tile (at the virus power) | <= 0.5% | 0.216% (1.51 mV, worst rail) | run 098 |
+| static IR drop, top (at the virus power) | <= 1.9% | VDD 1.07% (7.49 mV, band's west end), VSS 1.44% (10.05 mV, southwest corner rows), fed at the bumps; 1.53% and 1.20% in run 087 | run 102 |
+| IR drop per tile copy with the top's, at 1.25 times the virus power | <= 3% | every copy within 1.21% (u_tile1 VDD); the top's own worst 1.79% (VSS) | own script (`scripts/ir_maps.py`) on runs 098 and 102 |
+| cells (synthesized, as sign-off's size check counts them) | tile <= 74,000, top <= 50,000 | tile 58,374; top 40,593 (synthesis report). Placed, with the tree, repair and ECO cells: tile 66,909, top 73,752 | runs 098, 100; runs 098, 102 |
 
 ## Layout
 
@@ -100,9 +123,10 @@ that ends in SIGNOFF PASS at every level is signed off.
 |---|---|
 | `make ci` | the landing checks: sign-off's function checks, mutants and coverage, both levels to GDS, early sign-off of the placed levels, equivalence of the routed netlists, the X check, scan flush and the floorplan check (`.ci/run` calls it) |
 | `make bench` | every testbench run in the four-state simulator |
-| `make mutant-proofs` | proofs that three mutants which survive sign-off's mutant check are equivalent, and three neighbouring cases that must fail (CI runs it) |
+| `make mutant-proofs` | proofs that the mutants which survive sign-off's mutant check at the top are equivalent, and three neighbouring cases that must fail (CI runs it) |
 | `make model` | the protocol models (outside CI, needs the Debian package `rumur`) |
 | `make final-tile`, `make final-cluster` | one level's flow up to a stage (also `place-cluster`, `cts-cluster` and the like) |
 | `make signoff` | the whole rebuild of both levels, `signoff run` on each, then flat timing, the clock report, the IR maps and the scan flush of the routed netlists (outside CI) |
+| `make handoff` | the hand-off views of both levels into `build/handoff` with a manifest: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, a standalone SDC for each mode and corner, IR maps and sign-off's timing reports (`HANDOFF_RUN` and `HANDOFF_TILE_RUN` name the sign-off runs) |
 
 `build/` holds every result and is never committed.
