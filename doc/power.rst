@@ -8,8 +8,9 @@ M6 supply pins of the eight tile copies. Each tile carries it from those pins
 to its rails on its own grid. The drops of the two levels add, so the
 specification (section Power grid and IR drop) shares the limit between
 them. This page describes both grids, how we measure each copy's drop, the
-figures of sign-off runs 085 (tile) and 087 (top, on the run 084 layout), and
-the hot spots that these runs show at the power-virus load.
+figures of sign-off run 098 (tile) and run 102 (the top's layout group, on
+the run 100 layout), and the hot spots at the power-virus load: those of run
+087, which the present top grid was built to clear, and those that remain.
 
 Tile grid
 ---------
@@ -80,14 +81,19 @@ Top grid
      - 5.376 µm, the nets 2.688 µm apart
      - one-cut via stack down to each rail it crosses
    * - M7
-     - over the tiles, vertical
+     - west channel, vertical, over the band's cell strips
+     - 0.544 µm
+     - two VSS straps, x = 1.488 and 7.12 µm
+     - one-cut via stack down to each VSS rail it crosses
+   * - M7
+     - over the tiles and on across the port strips, vertical
      - 0.544 µm
      - 1.408 µm, the nets 0.704 µm apart
-     - via arrays onto the tiles' M6 pins
+     - via arrays onto the tiles' M6 pins, vias onto the strips' M6 straps
    * - M8
      - whole die, horizontal
      - 2.0 µm
-     - 10 µm, the nets 5 µm apart
+     - 6.25 µm, the nets 3.125 µm apart (1.125 µm gap)
      - mesh
    * - M9
      - whole die, vertical
@@ -108,15 +114,32 @@ twice that pitch the top's cells lost 5.3% on VDD and 7.0% on VSS. The stacks
 are one cut wide to leave routing tracks free. With two cuts the M5 landings
 bent and the V6 cuts stood 34 nm apart, which the rule deck refuses (run 055).
 
-Only one M8 strap crosses each port strip: VSS in the north strip and VDD in
-the south one. Each rail of a strip has an M6 strap along it, with a via to
-every M7 strap of its net that crosses the strip (run 061). For the net that
-has the M8 strap these are the tiles' dense straps. The tiles' straps of the
-other net stop about 4 µm short of the strip (VDD at y = 322.39 µm in the
-north row, VSS from y = 3.64 µm in the south row), so that net's strip rails
-are fed only by the M7 straps in the channels, 130 µm apart. The band's short
-M7 stubs over the strips reach no M8 and feed nothing. This gives the two VDD
-hot spots of the north strip and two VSS ones of the south strip below.
+M8 is at the technology's maximum width of 2 µm, so it is made denser rather
+than wider. Each copy's current crosses M7 and the mesh from the bumps, and at
+10 µm a net the copies' pins dropped up to 6.76 mV (run 087, 29.73 mW a
+copy). At 6.25 µm a net they drop at most 5.27 mV (run 102, 29.89 mW a copy).
+
+No M8 strap crosses a port strip, so the strips are fed through M7. The
+tiles' M7 straps of both nets run on over the strip in front of each tile to
+the die edge, and each rail of a strip has an M6 strap along it with a via to
+every M7 strap of its net that crosses it. In front of a tile a strip rail
+therefore meets a strap of its own net every 1.408 µm, and between the tiles
+it is fed by the channels' straps. In run 087 the tiles' straps of one net
+stopped about 4 µm short of each strip (VDD in the north row, VSS in the
+south row), so that net's strip rails were fed from the channels alone,
+130 µm apart, and the north strip lost 1.9% on VDD at 1.25 times. The band's
+short M7 stubs over the strips and the thin M8 straps that the grid generator
+lays along each strip reached only the channels' straps, and both are taken
+out.
+
+In run 087 the band's VSS rails had their first stack 4.7 µm from the west
+end of the rows, where VDD has stacks at 3.09 and 8.46 µm, and the clock
+trunk's first buffers and the receive unit of mesh port 0 sit there. Two
+more VSS straps in the west channel, at x = 1.488 and 7.12 µm, carry stacks
+to every VSS rail of the band's two cell strips. They stop short of the
+southwest corner rows. Over those rows their stacks closed the vertical
+tracks that some 570 nets need to pass tile 0's southwest corner, and global
+routing stopped there at 158% (run 099).
 
 Budget
 ------
@@ -168,9 +191,10 @@ at that copy's power.
   every M6 pin at the supply, scaled by the copy's power in the top's
   analysis over the power of the tile's run. The tile's analysis is a
   resistive network with fixed cell currents, so its drop is proportional to
-  the power and the scaling is exact. Every copy counts in the top's analysis
-  with the tile run's 29.73 mW (the tile's run takes ``u_tile0``'s activity in
-  the same workload), so the scale is 1.000 for each copy.
+  the power and the scaling is exact. Sign-off takes each copy's power from
+  the tile's own run on the same GDS, 29.89 mW in run 098 (the tile's run
+  takes ``u_tile0``'s activity in the same workload), so the scale is 1.000
+  for each copy.
 * Adding the tile's worst point to the worst of its pins is conservative,
   because the two need not lie in the same place.
 * The 1.25 times is applied to the sum of the 1× figures, which is exact for
@@ -178,7 +202,7 @@ at that copy's power.
 
 The top's own cells see only the top's drop.
 
-.. list-table:: Drop of each copy, sign-off runs 085 (tile) and 087 (top)
+.. list-table:: Drop of each copy, sign-off runs 098 (tile) and 102 (top)
    :header-rows: 1
    :widths: 16 12 12 14 12 12 14
 
@@ -190,75 +214,79 @@ The top's own cells see only the top's drop.
      - VSS own, 1× (mV)
      - VSS sum at 1.25× (% of 0.7 V)
    * - ``u_tile0``
-     - 5.94
-     - 1.32
-     - 1.297
-     - 3.06
-     - 1.27
-     - 0.774
+     - 4.85
+     - 1.49
+     - 1.132
+     - 2.52
+     - 1.51
+     - 0.721
    * - ``u_tile1``
-     - 6.76
-     - 1.32
-     - 1.443
-     - 6.39
-     - 1.27
-     - 1.368
+     - 5.27
+     - 1.49
+     - 1.208
+     - 4.83
+     - 1.51
+     - 1.133
    * - ``u_tile2``
-     - 6.23
-     - 1.32
-     - 1.349
-     - 6.55
-     - 1.27
-     - 1.397
+     - 4.87
+     - 1.49
+     - 1.137
+     - 4.97
+     - 1.51
+     - 1.158
    * - ``u_tile3``
-     - 4.71
-     - 1.32
-     - 1.078
-     - 4.69
-     - 1.27
-     - 1.064
+     - 4.13
+     - 1.49
+     - 1.004
+     - 3.71
+     - 1.51
+     - 0.934
    * - ``u_tile4``
-     - 5.99
-     - 1.32
-     - 1.307
-     - 3.06
-     - 1.27
-     - 0.773
+     - 4.79
+     - 1.49
+     - 1.122
+     - 2.54
+     - 1.51
+     - 0.723
    * - ``u_tile5``
-     - 6.76
-     - 1.32
-     - 1.443
-     - 6.25
-     - 1.27
-     - 1.344
+     - 5.22
+     - 1.49
+     - 1.199
+     - 4.77
+     - 1.51
+     - 1.123
    * - ``u_tile6``
-     - 6.28
-     - 1.32
-     - 1.358
-     - 6.39
-     - 1.27
-     - 1.369
+     - 4.88
+     - 1.49
+     - 1.139
+     - 4.91
+     - 1.51
+     - 1.148
    * - ``u_tile7``
-     - 4.72
-     - 1.32
-     - 1.079
-     - 4.67
-     - 1.27
-     - 1.060
+     - 3.96
+     - 1.49
+     - 0.973
+     - 3.71
+     - 1.51
+     - 0.933
    * - top's own cells
-     - 10.69
+     - 7.49
      - none
-     - 1.909
-     - 8.41
+     - 1.337
+     - 10.05
      - none
-     - 1.501
+     - 1.794
 
 Every copy and the top meet the 3% on both rails. The worst figure is the
-top's own VDD at 1.909%, at the north port strip. The script fails, with a
-FAIL line, on a missing file, a line that it can't read, a copy without a
-node or a power, a layout that does not match the run, and any figure over
-3%. Its bad-input cases are in ``tests/cases/ir_maps`` and run with ``make
--f scripts/analysis.mk ir-selftest``.
+top's own VSS at 1.794%, in the southwest corner rows (hot spot VSS 1 of run
+102 below), and the worst copy is ``u_tile1`` on VDD at 1.208%. In run 087
+they were the top's VDD at 1.909% and ``u_tile1`` and ``u_tile5`` on VDD at
+1.443%. Each level also stays within its own share at 1.25 times: the tile
+at 0.27% against 0.625%, the top at 1.794% against 2.375%. The script fails,
+with a FAIL line, on a missing file, a line that it can't read, a copy
+without a node or a power, a layout that does not match the run, and any
+figure over 3%. Its bad-input cases are in ``tests/cases/ir_maps`` and run
+with ``make -f scripts/analysis.mk ir-selftest``.
 
 Maps
 ----
@@ -270,27 +298,28 @@ the tiles are grey with the top's drop at their pins marked at the pin node,
 the port strips (three rows each) are drawn as marks along the die edges, the
 dashed box is the band with its wiring strip, the triangles are the trunk
 and tap buffers built by hand and the diamonds the 24 tree buffers that draw
-the most. The circles number the hot spots as in the tables below.
+the most. The circles number the hot spots of runs 102 and 098 as in the
+tables below.
 
 .. figure:: img/ir_cluster_VDD.png
    :width: 100%
 
-   VDD of the top, sign-off run 087.
+   VDD of the top, sign-off run 102.
 
 .. figure:: img/ir_cluster_VSS.png
    :width: 100%
 
-   VSS of the top, sign-off run 087.
+   VSS of the top, sign-off run 102.
 
 .. figure:: img/ir_tile_VDD.png
    :width: 70%
 
-   VDD of the tile, sign-off run 085.
+   VDD of the tile, sign-off run 098.
 
 .. figure:: img/ir_tile_VSS.png
    :width: 70%
 
-   VSS of the tile, sign-off run 085.
+   VSS of the tile, sign-off run 098.
 
 Hot spots
 ---------
@@ -303,9 +332,118 @@ else their unit) and the stretch of its rail between the nearest feeds. At
 the top a feed is a via to an M7 strap that reaches M8, in the tile any tap
 from M2 up. The drops are at 1.25 times the virus power.
 
-.. list-table:: Hot spots of the top, sign-off run 087
+Run 087 showed ten hot spots at the top, and the grid changes above were made
+for them. The drop after is that of run 102 at the worst node within 10 µm
+of the old spot, or at the copy's pin node. The run 100 layout has a new
+placement and clock tree, so the cells differ.
+
+.. list-table:: Hot spots of the top, sign-off run 087, and the drop there in run 102
    :header-rows: 1
-   :widths: 8 11 16 8 37 10 10
+   :widths: 7 10 14 7 30 24 8
+
+   * - spot
+     - x, y (µm)
+     - place
+     - run 087 (mV)
+     - cause
+     - fix
+     - run 102 (mV)
+   * - VDD 1
+     - 350.3, 326.7
+     - north port strip, in front of ``u_tile6``
+     - 13.36
+     - The strip's VDD rails were fed only at the channels (x = 286.9 and
+       417.0 µm), because no VDD M8 strap crossed the strip and the north
+       tiles' VDD M7 straps stopped 4 µm short of it. Between the channels
+       the strip holds 203 hold buffers (62 µW) and 207 core-port buffers
+       (32 µW).
+     - The tiles' M7 straps of both nets run on over the strip to the die
+       edge, with a via to each strip rail of their net.
+     - 4.18
+   * - VDD 2
+     - 75.4, 326.7
+     - north port strip, in front of ``u_tile4``
+     - 11.71
+     - As VDD 1, fed at x = 8.5 and 139.3 µm.
+     - As VDD 1.
+     - 4.84
+   * - VSS 1
+     - 1.3, 145.5
+     - band, south cell strip, west end
+     - 10.51
+     - ``clock_trunk1_buffer`` (29 µW), 11 tree buffers (79 µW), the receive
+       unit of mesh port 0 (190 µW) and 312 hold buffers (135 µW) within
+       10 µm. The VSS rails had their first stack at x = 5.78 µm and hung
+       4.7 µm unfed to the row end.
+     - The two VSS straps in the west channel, which feed this rail at
+       x = 1.49 and 7.12 µm. The load here has grown (VDD 1 of run 102), so
+       the drop fell only to below the hot-spot line.
+     - 8.49
+   * - VSS 2
+     - 352.4, 145.5
+     - band, south cell strip, ``u_tile2``'s column
+     - 9.65
+     - ``clock_column2_buffer`` (25 µW) and
+       ``clkbuf_4_0_0_clock_band2_south`` (30 µW) on one 5.4 µm stretch of
+       rail between two stacks, with 17 tree buffers (106 µW) and 177 repair
+       buffers (197 µW) within 10 µm.
+     - The denser M8. The rebuilt clock tree of run 096 left
+       ``clock_column2_buffer`` (29 µW) alone on its stretch, which now
+       draws 36 µW against 58 µW, but nothing in the flow keeps it so.
+     - 6.16
+   * - VSS 3
+     - 353.0, 0.3
+     - south port strip, in front of ``u_tile2``
+     - 9.02
+     - The mirror of VDD 1: the strip's VSS rails were fed only at x = 285.3
+       and 419.7 µm.
+     - As VDD 1.
+     - 5.59
+   * - VSS 4
+     - 8.3, 39.2
+     - west channel, southwest corner rows
+     - 8.86
+     - A buffer of the band-0 tree (30 µW) and 172 repair buffers (107 µW)
+       on the nets that leave the corner. The corner rows' VSS rails have one
+       stack (x = 5.78 µm).
+     - open, see VSS 1 of run 102
+     - 12.56
+   * - VSS 5
+     - 351.8, 65.9
+     - ``u_tile2`` supply pins
+     - 8.19
+     - The copy's current leaves the top's grid at its pins and crosses M7
+       and the M8 and M9 mesh from the VSS bumps.
+     - M8 every 6.25 µm of each net instead of 10 µm.
+     - 6.21
+   * - VSS 6
+     - 492.2, 0.3
+     - south port strip, in front of ``u_tile3``
+     - 8.04
+     - As VSS 3, fed at x = 425.1 and 555.4 µm.
+     - As VDD 1.
+     - 3.87
+   * - VSS 7
+     - 351.8, 261.9
+     - ``u_tile6`` supply pins
+     - 7.99
+     - As VSS 5.
+     - As VSS 5.
+     - 6.14
+   * - VSS 8
+     - 213.1, 65.9
+     - ``u_tile1`` supply pins
+     - 7.99
+     - As VSS 5.
+     - As VSS 5.
+     - 6.04
+
+Run 102 has three hot spots at the top, at or above 7.02 mV on VDD and
+9.42 mV on VSS. None of them has a fix.
+
+.. list-table:: Hot spots of the top, sign-off run 102
+   :header-rows: 1
+   :widths: 7 10 14 7 50 8
 
    * - spot
      - x, y (µm)
@@ -313,123 +451,66 @@ from M2 up. The drops are at 1.25 times the virus power.
      - mV
      - cause
      - fix
-     - after
    * - VDD 1
-     - 350.3, 326.7
-     - north port strip, in front of ``u_tile6``
-     - 13.36
-     - The strip's VDD rails are fed only at the channels (x = 286.9 and
-       417.0 µm), through 130 µm of rail and 0.054 µm M6 strap, because no VDD
-       M8 strap crosses the strip and the north tiles' VDD M7 straps stop 4 µm
-       short of it. Between the two channels the strip holds 203 hold buffers
-       (62 µW) and 207 core-port buffers (32 µW).
-     - open
+     - 5.1, 136.1
+     - band, south cell strip, west end
+     - 9.36
+     - The cells within 10 µm draw 1.58 mW (1.18 mW in run 087). Most of the
+       rise is repair buffers on the response flit inputs of mesh ports 0
+       and 1 (620 µW), whose input buffers sit in the corner rows (VSS 1).
+       The receive registers of port 0 (242 µW) and ``clock_trunk1_buffer``
+       (31 µW) are here too. The west straps are VSS only, and the VDD rail
+       has its stacks every 5.4 µm (x = 3.09 and 8.46 µm here).
      - open
    * - VDD 2
-     - 75.4, 326.7
-     - north port strip, in front of ``u_tile4``
-     - 11.71
-     - As VDD 1, fed at x = 8.5 and 139.3 µm, with 151 hold buffers (45 µW) and
-       207 core-port buffers (40 µW) between.
-     - open
+     - 44.3, 182.5
+     - band, north cell strip, ``u_tile4``'s column
+     - 7.09
+     - Ten delay buffers in front of the band-0 north tree root, which the
+       port-skew balancing adds, sit with the root buffer within 3 µm and
+       draw 62 µW there, beside the receive registers of mesh port 1.
      - open
    * - VSS 1
-     - 1.3, 145.5
-     - band, south cell strip, west end, top row
-     - 10.51
-     - ``clock_trunk1_buffer`` (29 µW), 11 tree buffers (79 µW), the receive
-       unit of mesh port 0 (190 µW) and 312 hold buffers (135 µW) within
-       10 µm. The VSS rails have their first tap at x = 5.78 µm and hang 4.7 µm
-       unfed to the row end, where VDD has taps at 3.09 and 8.46 µm.
-     - open
-     - open
-   * - VSS 2
-     - 352.4, 145.5
-     - band, south cell strip, ``u_tile2``'s column, top row
-     - 9.65
-     - ``clock_column2_buffer`` (25 µW) and ``clkbuf_4_0_0_clock_band2_south``
-       (30 µW) on one 5.4 µm stretch of VSS rail between two stacks, which
-       draws 58 µW, with 17 tree buffers (106 µW) and 177 repair buffers
-       (197 µW, mostly the receive units' rebuffers on the response buses)
-       within 10 µm.
-     - open
-     - open
-   * - VSS 3
-     - 353.0, 0.3
-     - south port strip, in front of ``u_tile2``
-     - 9.02
-     - The mirror of VDD 1: the strip's VSS rails are fed only at x = 285.3 and
-       419.7 µm, because only VDD M8 crosses the strip and the south tiles'
-       VSS M7 straps start at y = 3.64 µm. Between the two channels the strip
-       holds 207 core-port buffers (45 µW) and 63 hold buffers (14 µW).
-     - open
-     - open
-   * - VSS 4
-     - 8.3, 39.2
+     - 1.7, 38.1
      - west channel, southwest corner rows
-     - 8.86
-     - ``clkbuf_2_0__f_clock_band0_south`` (30 µW, a buffer of the band-0
-       tree) and 172 repair buffers (107 µW, mostly slew repair) on the nets
-       that leave the corner. The corner rows' VSS rails have one tap
-       (x = 5.78 µm) and run 3.1 µm unfed east of it.
-     - open
-     - open
-   * - VSS 5
-     - 351.8, 65.9
-     - ``u_tile2`` supply pins
-     - 8.19
-     - The copy's 29.73 mW leaves the top's grid at its pins and crosses M7 and
-       the M8 and M9 mesh from the VSS bumps.
-     - open
-     - open
-   * - VSS 6
-     - 492.2, 0.3
-     - south port strip, in front of ``u_tile3``
-     - 8.04
-     - As VSS 3, fed at x = 425.1 and 555.4 µm, with 207 core-port buffers
-       (42 µW) and 24 hold buffers (7 µW) between.
-     - open
-     - open
-   * - VSS 7
-     - 351.8, 261.9
-     - ``u_tile6`` supply pins
-     - 7.99
-     - As VSS 5.
-     - open
-     - open
-   * - VSS 8
-     - 213.1, 65.9
-     - ``u_tile1`` supply pins
-     - 7.99
-     - As VSS 5.
-     - open
+     - 12.56
+     - VSS 4 of run 087, grown. The corner rows draw 1.01 mW against
+       0.43 mW in run 087, because 88 input buffers of mesh port 0's response
+       flit (22 in run 087) are placed there, 100 to 150 µm below their pins,
+       with the max-length and slew repair buffers on their nets. The VSS
+       rails have one stack (x = 5.78 µm) and hang 4.7 µm unfed west of it.
+       The west straps took this spot to 1.72 mV in a trial (run 097) but
+       were cut back to the band (run 099).
      - open
 
-The clock trunk shows up in the west and at one tap. The figures in this
-paragraph are at the virus power itself, where the hot-spot line lies at
-6.31 mV on VSS. The trunk's first buffer, ``clock_trunk0_buffer``, sits in
-the south port strip at the southwest corner and reads 5.94 mV on VSS,
-because that strip's VSS is fed from the channels alone. The west channel
-has no rows between 40 µm and the band, so the trunk climbs it as a wire,
-and only the corner rows below 40 µm hold hot spot VSS 4. At the band's west
-end ``clock_trunk1_buffer`` is hot spot VSS 1, the worst VSS point of the
-top. Along the band the trunk, branch and column buffers sit in the two top
-rows of the south cell strip, next to the wiring strip, and the VSS rail
-between those rows carries 1,055 µW, a third more than any other rail of
-the strip. ``clock_centre_buffer`` (54 µW, the largest) reads 6.30 mV, just
-under the line, and the column 2 tap is hot spot VSS 2. The other trunk,
-branch and column buffers read 3.3 to 5.6 mV. Towards the northeast tile the
-drop falls: ``clock_band3_north_buffer`` reads 5.40 mV on VSS,
-``clock_u_tile7_buffer`` 5.3 mV on VDD, and ``u_tile7``'s pins 4.7 mV on
-both rails. No hot spot sits on VDD along the trunk.
+The heavy clock buffers were not spread. For VSS 2 of run 087 and the centre
+buffer we proposed to place each trunk, tap and tree-root buffer of 15 µW or
+more beside a VSS stack, never two on one stretch of rail, and this was not
+done. The trunk and tree buffers are placed in the clock tree stage, after
+placement, so it needs a step there, and VDD 2 of run 102 would need the
+same for the delay buffers.
 
-The tile's hot spots are all at or beside clock buffers among the lanes, the
-scratchpad and the response buffer. Its worst point is 0.24% of the supply
-at 1.25 times, against its share of 0.625%.
+The clock trunk shows up only at the west end. The figures in this paragraph
+are at the virus power itself. ``clock_trunk1_buffer`` at the band's west end
+reads 7.31 mV on VDD, inside VDD 1, and 6.79 mV on VSS. The trunk's first
+buffer, ``clock_trunk0_buffer``, sits in the south port strip west of the
+strip's first VSS stack and reads 6.59 mV on VSS. The other trunk, branch,
+column and end buffers along the band read 3.6 to 5.4 mV on VSS and 3.6 to
+4.7 mV on VDD. ``clock_centre_buffer`` (50 µW, the largest) reads 5.36 mV on
+VSS. Towards the northeast tile the drop falls: ``clock_u_tile7_buffer``
+reads 3.16 mV on VDD and 3.09 mV on VSS, and ``u_tile7``'s pins 3.96 and
+3.71 mV.
 
-.. list-table:: Hot spots of the tile, sign-off run 085
+The tile's grid has not changed since run 038. Run 098 is a new RTL and
+placement, so its hot spots do not match those of run 085, and none was
+fixed. They sit at clock buffers among the lanes, the scratchpad and the
+response buffer, and the worst at a clock buffer on the tile's west edge,
+where the rails end up to 2.2 µm beyond the first tap. The tile's worst
+point is 0.27% of the supply at 1.25 times, against its share of 0.625%.
+
+.. list-table:: Hot spots of the tile, sign-off run 098
    :header-rows: 1
-   :widths: 8 10 14 7 41 10 10
+   :widths: 8 10 14 7 51 10
 
    * - spot
      - x, y (µm)
@@ -437,291 +518,123 @@ at 1.25 times, against its share of 0.625%.
      - mV
      - cause
      - fix
-     - after
    * - VDD 1
-     - 45.8, 100.2
-     - g_lane[6], u_rmw
-     - 1.65
-     - ``clkbuf_leaf_3_u_rmw__1639_`` (24.6 µW); 8 clock buffers (123 µW) and g_lane[6] (487 µW) within 10 µm; taps 3.0 µm apart
-     - open
+     - 1.6, 92.6
+     - u_coalescer, u_index_in
+     - 1.86
+     - ``clkbuf_leaf_57_clk`` (20.2 µW); 4 clock buffers (80 µW) and u_coalescer (232 µW) within 10 µm; the rail runs 1.9 µm unfed from its end at the tile's west edge to the first tap
      - open
    * - VDD 2
-     - 111.7, 30.0
-     - g_lane[3], u_rmw
-     - 1.63
-     - ``clkbuf_leaf_3_u_rmw__1640_`` beside ``clkbuf_leaf_10_u_rmw__1639_`` (23.3 µW); 49 clock buffers (82 µW) and g_lane[3] (450 µW) within 10 µm; taps 3.0 µm apart
-     - open
+     - 19.9, 126.6
+     - u_regs, u_req_out
+     - 1.78
+     - ``clkbuf_leaf_55_clk`` beside ``clkbuf_leaf_54_clk`` (20.6 µW); 6 clock buffers (112 µW) and u_regs (200 µW) within 10 µm; taps 3.0 µm apart
      - open
    * - VDD 3
-     - 79.2, 126.6
+     - 74.7, 126.1
      - u_rsp_buffer, u_fanout
-     - 1.56
-     - ``clkbuf_leaf_114_clk`` beside ``clkbuf_leaf_115_clk`` (16.6 µW); 8 clock buffers (118 µW) and u_rsp_buffer (243 µW) within 10 µm; taps 3.0 µm apart
-     - open
+     - 1.70
+     - ``clkbuf_leaf_195_clk`` beside ``clkbuf_leaf_198_clk`` (20.4 µW); 6 clock buffers (108 µW) and u_rsp_buffer (267 µW) within 10 µm; taps 3.0 µm apart
      - open
    * - VDD 4
-     - 90.0, 94.8
-     - g_lane[1], u_rmw
-     - 1.53
-     - ``clkbuf_2_1__f_u_rmw__1639_`` beside ``clkbuf_leaf_7_u_rmw__1639_`` (24.8 µW); 19 clock buffers (132 µW) and g_lane[1] (226 µW) within 10 µm; taps 3.0 µm apart
-     - open
+     - 62.6, 19.7
+     - g_lane[4], u_rmw
+     - 1.68
+     - ``clkbuf_leaf_2_u_rmw__1594_`` (24.6 µW); 29 clock buffers (126 µW) and g_lane[4] (163 µW) within 10 µm; taps 3.0 µm apart
      - open
    * - VDD 5
-     - 40.9, 40.2
-     - g_lane[0], u_rmw
-     - 1.51
-     - ``clkbuf_leaf_0_u_rmw__1639_`` (25.1 µW); 28 clock buffers (100 µW) and g_lane[0] (331 µW) within 10 µm; taps 3.0 µm apart
-     - open
+     - 78.6, 59.1
+     - u_spm, u_rmw
+     - 1.68
+     - ``clkbuf_0_u_rmw__1594_`` (36.9 µW); 58 clock buffers (179 µW) and u_spm (185 µW) within 10 µm; taps 3.0 µm apart
      - open
    * - VDD 6
-     - 85.6, 109.9
-     - g_lane[1], u_rmw
-     - 1.49
-     - ``clkbuf_leaf_6_u_rmw__1639_`` (23.4 µW); 8 clock buffers (114 µW) and g_lane[1] (580 µW) within 10 µm; taps 3.0 µm apart
-     - open
+     - 53.0, 0.8
+     - g_lane[4], u_index_in
+     - 1.60
+     - ``u_index_in/spm_wdata_q[11]$_SDFF_PP0_`` beside ``clkbuf_leaf_132_clk`` (19.8 µW); 3 clock buffers (51 µW) and g_lane[4] (450 µW) within 10 µm; taps 3.0 µm apart
      - open
    * - VDD 7
-     - 112.9, 109.3
-     - g_lane[7], u_rmw
-     - 1.40
-     - ``clkbuf_leaf_9_u_rmw__1639_`` (22.8 µW); 6 clock buffers (92 µW) and g_lane[7] (698 µW) within 10 µm; taps 3.0 µm apart
-     - open
+     - 53.1, 106.1
+     - g_lane[2], u_rmw
+     - 1.55
+     - ``clkbuf_leaf_187_clk`` beside ``clkbuf_2_0__f_u_rmw__1593_`` (22.6 µW); 5 clock buffers (94 µW) and g_lane[2] (677 µW) within 10 µm; taps 3.0 µm apart
      - open
    * - VDD 8
-     - 117.2, 126.1
-     - u_rsp_buffer, u_fanout
-     - 1.38
-     - ``clkbuf_leaf_126_clk`` (16.6 µW); 7 clock buffers (112 µW) and u_rsp_buffer (241 µW) within 10 µm; taps 3.0 µm apart
-     - open
+     - 95.0, 126.6
+     - u_rsp_buffer, u_rmw
+     - 1.54
+     - ``clkbuf_leaf_170_clk`` beside ``clkbuf_leaf_200_clk`` (20.6 µW); 9 clock buffers (121 µW) and u_rsp_buffer (204 µW) within 10 µm; taps 3.0 µm apart
      - open
    * - VDD 9
-     - 64.0, 110.4
-     - g_lane[6], u_rsp_buffer
-     - 1.38
-     - ``clkbuf_leaf_5_u_rmw__1639_`` (23.9 µW); 9 clock buffers (123 µW) and g_lane[6] (206 µW) within 10 µm; taps 3.0 µm apart
-     - open
+     - 57.2, 55.4
+     - u_spm, u_rmw
+     - 1.51
+     - ``clkbuf_leaf_8_clk`` beside ``clkbuf_leaf_3_u_rmw_u_spm__08583_`` (26.9 µW); 40 clock buffers (238 µW) and u_spm (206 µW) within 10 µm; taps 3.0 µm apart
      - open
    * - VDD 10
-     - 52.3, 74.2
-     - g_lane[2], u_rmw
-     - 1.37
-     - ``clkbuf_leaf_5_u_rmw__1640_`` beside ``clkbuf_leaf_7_u_rmw_u_spm__08583_`` (23.8 µW); 32 clock buffers (131 µW) and g_lane[2] (568 µW) within 10 µm; taps 3.0 µm apart
-     - open
+     - 13.9, 14.8
+     - u_tracker, u_index_in
+     - 1.50
+     - ``clkbuf_leaf_120_clk`` beside ``clkbuf_leaf_121_clk`` (20.6 µW); 9 clock buffers (173 µW) and u_tracker (276 µW) within 10 µm; taps 3.0 µm apart
      - open
    * - VDD 11
-     - 64.3, 128.2
-     - u_rsp_buffer, u_fanout
-     - 1.36
-     - ``clkbuf_0_clk`` beside ``clkbuf_leaf_183_clk`` (16.8 µW); 5 clock buffers (78 µW) and u_rsp_buffer (199 µW) within 10 µm; taps 3.0 µm apart
-     - open
+     - 3.5, 79.1
+     - u_coalescer, u_index_in
+     - 1.44
+     - ``clkbuf_leaf_93_clk`` beside ``clkbuf_leaf_94_clk`` (20.7 µW); 5 clock buffers (91 µW) and u_coalescer (270 µW) within 10 µm; taps 3.0 µm apart
      - open
    * - VDD 12
-     - 79.1, 60.8
-     - u_spm, u_rmw
-     - 1.32
-     - ``clkbuf_leaf_6_u_rmw_u_spm__08583_`` beside ``clkbuf_1_1__f_u_rmw_u_spm__08583_`` (20.6 µW); 50 clock buffers (189 µW) and u_spm (195 µW) within 10 µm; taps 3.0 µm apart
-     - open
+     - 41.5, 110.4
+     - g_lane[2], u_rsp_buffer
+     - 1.40
+     - ``clkbuf_leaf_71_clk`` beside ``clkbuf_leaf_66_clk`` (20.2 µW); 10 clock buffers (96 µW) and g_lane[2] (456 µW) within 10 µm; taps 3.0 µm apart
      - open
    * - VDD 13
-     - 3.7, 28.9
-     - u_fanout, u_rsp_buffer
-     - 1.31
-     - ``clkbuf_leaf_23_clk`` beside ``clkbuf_leaf_24_clk`` (16.7 µW); 4 clock buffers (65 µW) and u_fanout (104 µW) within 10 µm; taps 3.0 µm apart
-     - open
+     - 122.1, 83.4
+     - g_lane[7], u_rsp_buffer
+     - 1.40
+     - ``clkbuf_leaf_161_clk`` beside ``clkbuf_leaf_159_clk`` (20.4 µW); 7 clock buffers (116 µW) and g_lane[7] (352 µW) within 10 µm; taps 3.0 µm apart
      - open
    * - VDD 14
-     - 100.7, 23.5
-     - u_spm, u_rsp_buffer
-     - 1.29
-     - ``clkbuf_leaf_11_u_rmw__1639_`` beside ``clkbuf_leaf_1_u_rmw_u_spm__08583_`` (24.2 µW); 56 clock buffers (135 µW) and u_spm (114 µW) within 10 µm; taps 3.0 µm apart
-     - open
-     - open
-   * - VDD 15
-     - 112.3, 76.4
-     - g_lane[5], u_rmw
-     - 1.29
-     - ``clkbuf_leaf_91_clk`` beside ``clkbuf_leaf_8_u_rmw_u_spm__08583_`` (20.9 µW); 7 clock buffers (87 µW) and g_lane[5] (292 µW) within 10 µm; taps 3.0 µm apart
-     - open
-     - open
-   * - VDD 16
-     - 52.3, 125.5
-     - u_rsp_buffer, u_rmw
-     - 1.29
-     - ``clkbuf_leaf_178_clk`` (16.5 µW); 7 clock buffers (94 µW) and u_rsp_buffer (220 µW) within 10 µm; taps 3.0 µm apart
-     - open
-     - open
-   * - VDD 17
-     - 66.0, 54.3
-     - u_spm, u_rmw
-     - 1.28
-     - ``clkbuf_2_0__f_clk`` beside ``clkbuf_2_1__f_clk`` (24.9 µW); 101 clock buffers (291 µW) and u_spm (198 µW) within 10 µm; taps 2.4 µm apart
-     - open
-     - open
-   * - VDD 18
-     - 75.1, 24.6
-     - g_lane[4], u_rmw
-     - 1.27
-     - ``clkbuf_leaf_12_u_rmw__1639_`` (26.1 µW); 21 clock buffers (162 µW) and g_lane[4] (428 µW) within 10 µm; taps 3.0 µm apart
-     - open
-     - open
-   * - VDD 19
-     - 80.3, 33.8
-     - u_rsp_buffer, u_spm
-     - 1.27
-     - ``clkbuf_leaf_211_clk`` beside ``clkbuf_leaf_16_clk`` (27.2 µW); 100 clock buffers (353 µW) and u_rsp_buffer (145 µW) within 10 µm; taps 3.0 µm apart
-     - open
-     - open
-   * - VDD 20
-     - 73.1, 11.1
-     - g_lane[4], u_spm
-     - 1.27
-     - ``clkbuf_leaf_0_u_rmw_u_spm__08583_`` (21.1 µW); 25 clock buffers (79 µW) and g_lane[4] (591 µW) within 10 µm; taps 3.0 µm apart
-     - open
-     - open
-   * - VDD 21
-     - 20.9, 1.9
-     - u_index_in, u_rmw
-     - 1.25
-     - ``u_index_in/idx_data_q[36]$_SDFF_PP0_`` beside ``clkbuf_leaf_61_clk`` (17.0 µW); 5 clock buffers (83 µW) and u_index_in (188 µW) within 10 µm; taps 3.0 µm apart
-     - open
-     - open
-   * - VDD 22
-     - 23.6, 126.6
-     - u_regs, u_req_out
-     - 1.24
-     - ``clkbuf_leaf_201_clk`` beside ``clkbuf_leaf_188_clk`` (16.7 µW); 6 clock buffers (98 µW) and u_regs (205 µW) within 10 µm; taps 2.4 µm apart
-     - open
+     - 105.7, 110.4
+     - g_lane[3], u_rmw
+     - 1.40
+     - ``clkbuf_leaf_173_clk`` beside ``clkbuf_leaf_178_clk`` (20.2 µW); 9 clock buffers (117 µW) and g_lane[3] (642 µW) within 10 µm; taps 3.0 µm apart
      - open
    * - VSS 1
-     - 60.3, 75.1
-     - g_lane[2], u_rmw
-     - 1.59
-     - ``clkbuf_leaf_50_clk`` beside ``clkbuf_2_0__f_u_rmw__1639_`` (21.9 µW); 23 clock buffers (124 µW) and g_lane[2] (736 µW) within 10 µm; taps 3.0 µm apart
-     - open
+     - 1.6, 92.9
+     - u_coalescer, u_index_in
+     - 1.89
+     - ``clkbuf_leaf_57_clk`` (20.2 µW); 4 clock buffers (80 µW) and u_coalescer (234 µW) within 10 µm; the rail runs 2.2 µm unfed from its end at the tile's west edge to the first tap
      - open
    * - VSS 2
-     - 66.0, 54.5
-     - u_spm, u_rmw
-     - 1.56
-     - ``clkbuf_2_0__f_clk`` beside ``clkbuf_2_1__f_clk`` (24.9 µW); 102 clock buffers (292 µW) and u_spm (196 µW) within 10 µm; taps 3.0 µm apart
-     - open
+     - 119.5, 49.1
+     - g_lane[6], u_rmw
+     - 1.69
+     - ``clkbuf_leaf_153_clk`` beside ``clkbuf_leaf_155_clk`` (19.7 µW); 8 clock buffers (80 µW) and g_lane[6] (727 µW) within 10 µm; taps 3.0 µm apart
      - open
    * - VSS 3
-     - 45.0, 99.9
-     - g_lane[6], u_rmw
-     - 1.55
-     - ``clkbuf_leaf_160_clk`` beside ``clkbuf_leaf_3_u_rmw__1639_`` (24.6 µW); 8 clock buffers (123 µW) and g_lane[6] (443 µW) within 10 µm; taps 3.0 µm apart
-     - open
+     - 114.2, 86.9
+     - g_lane[7], u_rmw
+     - 1.59
+     - ``clkbuf_leaf_175_clk`` beside ``clkbuf_leaf_161_clk`` (20.3 µW); 5 clock buffers (82 µW) and g_lane[7] (530 µW) within 10 µm; taps 3.0 µm apart
      - open
    * - VSS 4
-     - 115.1, 91.3
-     - g_lane[5], u_rmw
-     - 1.54
-     - ``clkbuf_leaf_8_u_rmw__1639_`` (24.0 µW); 6 clock buffers (72 µW) and g_lane[5] (405 µW) within 10 µm; taps 3.0 µm apart
-     - open
+     - 33.2, 15.7
+     - u_rmw, u_fanout
+     - 1.48
+     - ``clkbuf_leaf_129_clk`` (20.2 µW); 9 clock buffers (117 µW) and u_rmw (142 µW) within 10 µm; taps 3.0 µm apart
      - open
    * - VSS 5
-     - 77.5, 37.8
-     - u_spm, u_rsp_buffer
+     - 48.9, 97.7
+     - g_lane[2], u_rmw
      - 1.46
-     - ``clkbuf_leaf_16_clk`` (27.2 µW); 88 clock buffers (308 µW) and u_spm (134 µW) within 10 µm; taps 3.0 µm apart
-     - open
+     - ``clkbuf_leaf_107_clk`` beside ``clkbuf_2_0__f_u_rmw__1593_`` (22.6 µW); 15 clock buffers (80 µW) and g_lane[2] (443 µW) within 10 µm; taps 3.0 µm apart
      - open
    * - VSS 6
-     - 109.1, 109.6
-     - g_lane[7], u_rmw
-     - 1.46
-     - ``clkbuf_leaf_109_clk`` beside ``clkbuf_leaf_9_u_rmw__1639_`` (22.8 µW); 7 clock buffers (99 µW) and g_lane[7] (727 µW) within 10 µm; taps 3.0 µm apart
-     - open
-     - open
-   * - VSS 7
-     - 88.1, 36.7
-     - u_rsp_buffer, u_spm
-     - 1.42
-     - ``clkbuf_leaf_14_clk`` beside ``clkbuf_leaf_17_clk`` (26.5 µW); 80 clock buffers (217 µW) and u_rsp_buffer (158 µW) within 10 µm; taps 3.0 µm apart
-     - open
-     - open
-   * - VSS 8
-     - 120.7, 59.9
-     - u_rsp_buffer, u_spm
-     - 1.39
-     - ``clkbuf_leaf_13_u_rmw__1639_`` (22.2 µW); 8 clock buffers (113 µW) and u_rsp_buffer (196 µW) within 10 µm; taps 3.0 µm apart
-     - open
-     - open
-   * - VSS 9
-     - 22.5, 10.3
-     - u_rmw, u_index_in
-     - 1.33
-     - ``clkbuf_leaf_60_clk`` beside ``clkbuf_leaf_61_clk`` (17.0 µW); 7 clock buffers (114 µW) and u_rmw (170 µW) within 10 µm; taps 3.0 µm apart
-     - open
-     - open
-   * - VSS 10
-     - 99.2, 97.2
-     - u_rmw, u_spm
-     - 1.32
-     - ``clkbuf_leaf_7_u_rmw__1639_`` (24.8 µW); 10 clock buffers (102 µW) and u_rmw (136 µW) within 10 µm; taps 3.0 µm apart
-     - open
-     - open
-   * - VSS 11
-     - 76.0, 21.6
-     - g_lane[4], u_rmw
-     - 1.32
-     - ``clkbuf_leaf_1_u_rmw__1640_`` beside ``clkbuf_leaf_12_u_rmw__1639_`` (26.1 µW); 8 clock buffers (120 µW) and g_lane[4] (478 µW) within 10 µm; taps 3.0 µm apart
-     - open
-     - open
-   * - VSS 12
-     - 65.7, 22.7
-     - g_lane[4], u_rmw
-     - 1.31
-     - ``clkbuf_leaf_74_clk`` beside ``clkbuf_leaf_12_u_rmw__1639_`` (26.1 µW); 6 clock buffers (55 µW) and g_lane[4] (421 µW) within 10 µm; taps 3.0 µm apart
-     - open
-     - open
-   * - VSS 13
-     - 12.5, 16.2
-     - u_tracker, u_index_in
-     - 1.29
-     - ``clkbuf_leaf_69_clk`` beside ``clkbuf_leaf_71_clk`` (16.8 µW); 10 clock buffers (162 µW) and u_tracker (301 µW) within 10 µm; taps 3.0 µm apart
-     - open
-     - open
-   * - VSS 14
-     - 77.5, 64.3
-     - u_spm, u_rmw
-     - 1.28
-     - ``clkbuf_1_1__f_u_rmw_u_spm__08583_`` (20.6 µW); 43 clock buffers (203 µW) and u_spm (176 µW) within 10 µm; taps 3.0 µm apart
-     - open
-     - open
-   * - VSS 15
-     - 112.3, 76.7
-     - g_lane[5], u_rmw
-     - 1.27
-     - ``clkbuf_leaf_91_clk`` beside ``clkbuf_leaf_8_u_rmw_u_spm__08583_`` (20.9 µW); 7 clock buffers (89 µW) and g_lane[5] (298 µW) within 10 µm; taps 2.4 µm apart
-     - open
-     - open
-   * - VSS 16
-     - 111.7, 29.7
-     - g_lane[3], u_rmw
-     - 1.27
-     - ``clkbuf_leaf_3_u_rmw__1640_`` beside ``clkbuf_leaf_10_u_rmw__1639_`` (23.3 µW); 49 clock buffers (82 µW) and g_lane[3] (447 µW) within 10 µm; taps 2.4 µm apart
-     - open
-     - open
-   * - VSS 17
-     - 73.8, 9.7
-     - g_lane[4], u_spm
-     - 1.21
-     - ``clkbuf_leaf_75_clk`` beside ``clkbuf_leaf_0_u_rmw_u_spm__08583_`` (21.1 µW); 27 clock buffers (80 µW) and g_lane[4] (511 µW) within 10 µm; taps 2.4 µm apart
-     - open
-     - open
-   * - VSS 18
-     - 87.6, 100.4
-     - g_lane[1], u_rmw
-     - 1.21
-     - ``clkbuf_leaf_97_clk`` beside ``clkbuf_leaf_6_u_rmw__1639_`` (23.4 µW); 12 clock buffers (106 µW) and g_lane[1] (544 µW) within 10 µm; taps 3.0 µm apart
-     - open
-     - open
-   * - VSS 19
-     - 123.0, 25.4
-     - g_lane[3], u_rmw
-     - 1.19
-     - ``clkbuf_leaf_79_clk`` beside ``clkbuf_leaf_10_u_rmw__1639_`` (23.3 µW); 18 clock buffers (93 µW) and g_lane[3] (563 µW) within 10 µm; taps 2.4 µm apart
-     - open
+     - 76.0, 32.4
+     - u_spm, u_index_in
+     - 1.44
+     - ``clkbuf_leaf_23_clk`` beside ``clkbuf_leaf_1_u_rmw_u_spm__08583_`` (23.8 µW); 55 clock buffers (214 µW) and u_spm (192 µW) within 10 µm; taps 3.0 µm apart
      - open
