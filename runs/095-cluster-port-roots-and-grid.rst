@@ -172,5 +172,14 @@ Flat timing of both levels on the netlists and parasitics of runs 098 and 101 (o
     shift SS  worst setup slack 293.5 ps
     shift FF  worst hold slack    5.0 ps   across a tile edge  19.1 ps
 
-Not run on this layout: sign-off's timing, function and decks groups at the top, and the
+Sign-off's layout group (run 102) passed: placement, grid, power (277.1 mW, each tile counted
+with the 29.89 mW of run 098), drop and routing. The top's own worst drop at the virus power is
+VDD 1.07% (7.49 mV, band's west end) and VSS 1.44% (10.05 mV, southwest corner rows); every
+copy, with its own drop added, is within 1.21% at 1.25 times the virus power. The corner rows
+got worse than in run 087 (8.86 to 12.56 mV at 1.25 times): 88 input buffers of mesh port 0's
+response flit are placed there, against 22 before, and the west straps no longer cover those
+rows (doc/power.rst). Run 104, sign-off's equivalence, rtl and gate-simulation checks on the
+same layout, passed.
+
+Not run on this layout: sign-off's timing group at the top (about 100 minutes), and the
 hand-off views.

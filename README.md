@@ -22,9 +22,10 @@ sign-off of this layout (run 101) was killed by the machine's out-of-memory hand
 in, while other runs shared the machine. Its lock, design, structure, placement, size and
 crossings checks had passed and its netlist and parasitics had been written, and it was not run
 again in this session. Sign-off's layout group (run 102: placement, grid, power, drop, routing)
-passed on the same layout, and the project's flat timing and clock report read run 101's
-netlist and parasitics. Sign-off's timing, function and decks groups have not judged this
-layout of the top; CI ran the function checks of both levels on the RTL. The last whole
+passed on the same layout, as did its equivalence, rtl and gate-simulation checks (run 104),
+and the project's flat timing and clock report read run 101's netlist and parasitics.
+Sign-off's timing group has not judged this layout of the top; CI ran the function checks of
+both levels on the RTL. The last whole
 sign-off of the top, run 087 on the run 084 layout, passed every check but the half-duplicate
 goal.
 
