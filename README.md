@@ -70,10 +70,11 @@ Open:
   in this session (the rebuild and both sign-offs take about four hours here);
 - the ECO adds 7,779 hold buffers (5,252 in run 084): fewer at the mesh inputs, more on scan
   inputs, whose chains now hop between clock roots that part at the band's end buffers;
-- hot spots of the power document that remain: the southwest corner rows, now the top's worst
-  VSS point (the west straps cover the band only, since over the corner rows they closed the
-  routing), and the heavy clock buffers sharing rail stretches at the column taps and the
-  centre buffer (the spreading step was not written);
+- hot spots of the power document that remain (run 102): the southwest corner rows, now the
+  top's worst VSS point, where 88 input buffers of mesh port 0's response flit sit and the west
+  straps no longer reach (over those rows they closed the routing); the band's west end on VDD;
+  and ten delay buffers bunched in front of the band-0 north clock root. Spreading the heavy
+  clock buffers beside the rails' stacks was not written;
 - the hand-off (`make handoff`) was built only from runs 085 and 087, and release 1.0 has not
   been run.
 
@@ -93,7 +94,7 @@ Open:
 | insertion delay to the registers | <= 650 ps | 602.1 ps to the northeast tile's registers, 607.6 ps largest, at SS | own clock report on sign-off runs 098 and 101 |
 | skew across the tiles' registers | <= 120 ps | 46.6 ps at SS; tile means within 16.7 ps, tile clock pins within 16.6 ps | own clock report on sign-off runs 098 and 101 |
 | tile utilization | 70% | 68.9% | run 094 |
-| outline (die-area goals) | tile <= 16,660 um2, cluster <= 185,200 um2 | tile 16,656 um2 (129.06 um square); cluster 185,178 um2 (564.948 x 327.780 um) | runs 098, 101 |
+| outline (die-area goals) | tile <= 16,660 um2, cluster <= 185,200 um2 | tile 16,656 um2 (129.06 um square); cluster 185,178 um2 (564.948 x 327.780 um) | runs 098, 102 |
 | SLVT share | <= 35% of cells | tile 8.8% synthesized, 5.9% routed; top 4.1% synthesized, 15.2% routed | own script on runs 094 and 100 |
 | static IR drop, tile (at the virus power) | <= 0.5% | 0.216% (1.51 mV, worst rail) | run 098 |
 | static IR drop, top (at the virus power) | <= 1.9% | VDD 1.07% (7.49 mV, band's west end), VSS 1.44% (10.05 mV, southwest corner rows), fed at the bumps; 1.53% and 1.20% in run 087 | run 102 |
