@@ -179,7 +179,8 @@ copy, with its own drop added, is within 1.21% at 1.25 times the virus power. Th
 got worse than in run 087 (8.86 to 12.56 mV at 1.25 times): 88 input buffers of mesh port 0's
 response flit are placed there, against 22 before, and the west straps no longer cover those
 rows (doc/power.rst). Run 104, sign-off's equivalence, rtl and gate-simulation checks on the
-same layout, passed.
+same layout, passed. In run 103, sign-off's decks group, LVS passed; its DRC over the top's
+windows had not ended when the session closed, so DRC of this layout is not judged.
 
 Not run on this layout: sign-off's timing group at the top (about 100 minutes), and the
 hand-off views.

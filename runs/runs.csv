@@ -102,3 +102,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 101,2026-12-25,cluster,signoff,,,,,,,,whole sign-off of the run 100 layout: killed by the out-of-memory handler after 8 minutes; its first checks passed and its netlist and parasitics gave the flat timing and clock report (runs/095-cluster-port-roots-and-grid.rst)
 102,2026-12-25,cluster,signoff,,,,,0,12208,70.8,sign-off's layout group on the run 100 layout: placement grid power drop and routing pass; drop VDD 1.07% and VSS 1.44% (southwest corner rows) at the virus power; per copy within 1.21% at 1.25 times (runs/095-cluster-port-roots-and-grid.rst)
 104,2026-12-25,cluster,signoff,,,,,,,,sign-off's equivalence rtl and gate-simulation checks on the run 100 layout: all pass (runs/095-cluster-port-roots-and-grid.rst)
+103,2026-12-25,cluster,signoff,,,,,,,,sign-off's decks group on the run 100 layout: LVS passes; DRC was still running at the end of the session (runs/095-cluster-port-roots-and-grid.rst)

@@ -22,7 +22,8 @@ sign-off of this layout (run 101) was killed by the machine's out-of-memory hand
 in, while other runs shared the machine. Its lock, design, structure, placement, size and
 crossings checks had passed and its netlist and parasitics had been written, and it was not run
 again in this session. Sign-off's layout group (run 102: placement, grid, power, drop, routing)
-passed on the same layout, as did its equivalence, rtl and gate-simulation checks (run 104),
+passed on the same layout, as did its equivalence, rtl and gate-simulation checks (run 104)
+and LVS (run 103, whose DRC had not ended at the close of the session),
 and the project's flat timing and clock report read run 101's netlist and parasitics.
 Sign-off's timing group has not judged this layout of the top; CI ran the function checks of
 both levels on the RTL. The last whole
