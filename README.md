@@ -21,14 +21,13 @@ one working build. The tile's whole sign-off (run 098) ends in SIGNOFF PASS. The
 sign-off of this layout (run 101) was killed by the machine's out-of-memory handler 8 minutes
 in, while other runs shared the machine. Its lock, design, structure, placement, size and
 crossings checks had passed and its netlist and parasitics had been written, and it was not run
-again in this session. Sign-off's layout group (run 102: placement, grid, power, drop, routing)
-passed on the same layout, as did its equivalence, rtl and gate-simulation checks (run 104)
-and LVS (run 103, whose DRC had not ended at the close of the session),
-and the project's flat timing and clock report read run 101's netlist and parasitics.
-Sign-off's timing group has not judged this layout of the top; CI ran the function checks of
-both levels on the RTL. The last whole
-sign-off of the top, run 087 on the run 084 layout, passed every check but the half-duplicate
-goal.
+again in this session. On the same layout, sign-off's layout group (run 102: placement, grid,
+power, drop, routing), its equivalence, rtl and gate-simulation checks (run 104) and LVS (run
+103, whose DRC had not ended when the session closed) passed, and the project's flat timing
+and clock report read run 101's netlist and parasitics. Sign-off's timing group and DRC have
+not judged this layout of the top; CI ran the function checks of both levels on the RTL. The
+last whole sign-off of the top, run 087 on the run 084 layout, passed every check but the
+half-duplicate goal.
 
 The RTL was frozen at commit e00bf5d. The freeze was lifted for one cause, the half-duplicate
 goal, which the goals report of sign-off run 087 left at 271.14 GB/s against 280. Two attempts
