@@ -375,9 +375,12 @@ mutant-proofs:
 
 ## Whole rebuild and sign-off, outside CI
 
+# SIGNOFF_FLAGS passes options to both sign-off runs: a release build takes
+# SIGNOFF_FLAGS="--release --record" (the release bars, and the figures written to runs/signoff.csv).
+SIGNOFF_FLAGS ?=
 signoff: final-tile slvt-tile views-tile image-tile final-cluster image-cluster slvt-cluster
-	signoff run signoff/gsd_tile.toml
-	signoff run signoff/gsd_cluster.toml
+	signoff run signoff/gsd_tile.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/gsd_cluster.toml $(SIGNOFF_FLAGS)
 	$(MAKE) -f scripts/analysis.mk flat-timing clock-report ir-maps
 	$(MAKE) scan-flush-tile scan-flush-cluster VERIFY_TILE_STAGE=final VERIFY_CLUSTER_STAGE=final
 
