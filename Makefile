@@ -159,6 +159,10 @@ $(T)/final/gsd_tile.odb: $(T)/final/inputs.sha $(T)/eco/gsd_tile.odb
 	grep -h 'Placed .* filler\|pin shapes' $(T)/final/finish.log
 	grep -h 'ERROR' $(T)/final/merge.log && exit 1 || true
 
+# The tile's GDS is written by the finishing stage
+$(T)/final/gsd_tile.gds: $(T)/final/gsd_tile.odb
+	test -s $@
+
 $(T)/final/metrics.json: $(T)/final/gsd_tile.odb flow/common/tree_report.tcl flow/common/session.tcl
 	$(call tree_report,final,extraction)
 	cat $@
