@@ -383,6 +383,8 @@ mutant-proofs:
 # SIGNOFF_FLAGS="--release --record" (the release bars, and the figures written to runs/signoff.csv).
 SIGNOFF_FLAGS ?=
 signoff: final-tile slvt-tile views-tile image-tile final-cluster image-cluster slvt-cluster
+	python3 scripts/ci_gate.py $(T)/final/metrics.json --level gsd_tile
+	python3 scripts/ci_gate.py $(C)/final/metrics.json --level gsd_cluster
 	signoff run signoff/gsd_tile.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/gsd_cluster.toml $(SIGNOFF_FLAGS)
 	$(MAKE) -f scripts/analysis.mk flat-timing clock-report ir-maps

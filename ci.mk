@@ -11,6 +11,7 @@ ci: ci-selftest ci-function ci-flow ci-early ci-verify ci-floorplan
 # the project's own gates must reject a bad input
 ci-selftest:
 	! python3 scripts/ci_gate.py tests/cases/ci_gate/negative_slack.json --level gsd_tile --pending /dev/null > /dev/null
+	! python3 scripts/ci_gate.py tests/cases/ci_gate/slew_violation.json --level gsd_cluster --pending /dev/null > /dev/null
 
 # sign-off's function checks on the RTL and the bench, coverage included, and the proofs of
 # the surviving mutants

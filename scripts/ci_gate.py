@@ -15,7 +15,11 @@ RULES = {
     "drc": (lambda v: v > 0, ""),
     "setup_wns_ps": (lambda v: v < 0, " ps"),
     "hold_wns_ps": (lambda v: v < 0, " ps"),
+    "slew_violations": (lambda v: v > 0, ""),
 }
+
+# items that only some levels and stages report: absent, they are listed as not measured
+OPTIONAL = ["slew_violations"]
 
 # items that every stage must measure
 REQUIRED = ["unconstrained_endpoints", "unmatched_constraints", "unconnected_supply_pins", "setup_wns_ps"]
@@ -59,6 +63,9 @@ def main():
 
     for item, (fails, unit) in RULES.items():
         key = f"flow.{args.level}.{args.stage}.{item}" if args.stage else f"flow.{args.level}.{item}"
+        if item not in figures and item in OPTIONAL:
+            print(f"n/a  {key}: not reported by stage {stage}")
+            continue
         if item not in figures:
             print(f"FAIL {key}: not reported by stage {stage}")
             failures += 1

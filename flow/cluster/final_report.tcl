@@ -30,5 +30,10 @@ report_checks -path_delay min -corner fast -format end -group_path_count 300 -di
 utl::redirectFileEnd
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+# Pins over their slew limit at any corner, on the final extraction
+with_output_to_variable slew_report { report_check_types -max_slew -violators }
+set slew_violations [regexp -all -line {\(VIOLATED\)\s*$} $slew_report]
+puts "slew violations: $slew_violations"
 write_metrics final overflow [string trim [read [open $build/final/overflow.txt]]] \
-  drc [string trim [read [open $build/final/drc.txt]]] hold [time_ps [sta::worst_slack -min -corner fast]]
+  drc [string trim [read [open $build/final/drc.txt]]] hold [time_ps [sta::worst_slack -min -corner fast]] \
+  slew $slew_violations

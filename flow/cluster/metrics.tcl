@@ -70,7 +70,7 @@ proc row_utilization {} {
 # stay open until the chains are stitched, so timing items are null there.
 proc write_metrics {stage args} {
   global build unmatched_constraints
-  array set extra {overflow null drc null hold null timed 1}
+  array set extra {overflow null drc null hold null timed 1 slew null}
   array set extra $args
   set setup_wns null
   set setup_tns null
@@ -96,6 +96,7 @@ proc write_metrics {stage args} {
     unmatched_constraints $unmatched_constraints \
     overflow [json_value $extra(overflow)] \
     drc [json_value $extra(drc)] \
+    slew_violations [json_value $extra(slew)] \
     unconnected_supply_pins [count_unconnected_supply_pins] \
     cell_area_um2 [format %.1f [standard_cell_area]] \
     utilization_pct [row_utilization] \
