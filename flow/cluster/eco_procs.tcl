@@ -59,13 +59,14 @@ proc fix_slew {tag} {
       insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net $net -location $location \
         -buffer_name slew_fix${tag}_$changed -net_name slew_fix${tag}_$changed
     } else {
-      # A load more than 50 um from a driver that can't grow: the wire's own resistance sets
-      # its slew, so the buffer goes halfway along the wire. At the driver it left
-      # load_slew17763/A 111 um away at 0.325 ns against 0.32 (sign-off run 107). Nearer
-      # loads keep the buffer at the driver, since halfway placement of every such buffer
-      # left the ECO's global route with an overflow of 1 (run 108).
+      # In the second round, a load more than 50 um from a driver that can't grow: the wire's
+      # own resistance sets its slew, so the buffer goes halfway along the wire. At the driver
+      # it left load_slew17763/A 111 um away at 0.325 ns against 0.32 (sign-off run 107). The
+      # first round keeps every buffer at its driver: moving its buffers (all, or those over
+      # 50 um) left the ECO's global route an overflow of 1 or 2 (runs 108 and 109), against 0
+      # with them at their drivers (run 105).
       lassign [pin_xy $pin] load_x load_y
-      if {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / $dbu > 50.0} {
+      if {$tag == 2 && (abs($load_x - $driver_x) + abs($load_y - $driver_y)) / $dbu > 50.0} {
         set location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]]
       }
       insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pin -location $location \
