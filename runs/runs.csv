@@ -103,3 +103,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 102,2026-12-25,cluster,signoff,,,,,0,12208,70.8,sign-off's layout group on the run 100 layout: placement grid power drop and routing pass; drop VDD 1.07% and VSS 1.44% (southwest corner rows) at the virus power; per copy within 1.21% at 1.25 times (runs/095-cluster-port-roots-and-grid.rst)
 104,2026-12-25,cluster,signoff,,,,,,,,sign-off's equivalence rtl and gate-simulation checks on the run 100 layout: all pass (runs/095-cluster-port-roots-and-grid.rst)
 103,2026-12-25,cluster,signoff,,,,,,,,sign-off's decks group on the run 100 layout: LVS passes; DRC was still running at the end of the session (runs/095-cluster-port-roots-and-grid.rst)
+105,2026-12-25,both,final,29.4,0.0,5.8,0,0,12208.4,70.8,clean rebuild of both levels from an empty build on commit 3598b4e: the tile and the top equal runs 094 and 100 (runs/105-clean-rebuild.rst)
+106,2026-12-25,tile,signoff,18.2,,7.8,,0,11217.2,68.9,whole sign-off of the run 105 tile with --record: SIGNOFF PASS; figures equal run 098's (runs/105-clean-rebuild.rst)
+107,2026-12-25,cluster,signoff,30.4,,6.2,,0,12208.4,70.8,whole sign-off of the run 105 top with --record: SIGNOFF FAIL on one pin over the slew limit (load_slew17763/A 0.3251 ns against 0.32); every other check passes; DRC judged for the first time on this layout (runs/105-clean-rebuild.rst)
+108,2026-12-25,both,final,27.7,0.0,5.0,1,0,,,clean rebuild on commit fdfe599 (slew buffers halfway to far loads): no slew miss but an ECO global-route overflow of 1; the flow gate stopped make signoff (runs/105-clean-rebuild.rst)
+109,2026-12-25,both,final,29.1,0.0,5.7,2,0,,,clean rebuild on commit a89b4c7 (only loads over 50 um): no slew miss but an overflow of 2; the flow gate stopped make signoff (runs/105-clean-rebuild.rst)
+110,2026-12-25,cluster,final,29.4,0.0,5.5,0,0,12208.4,70.8,top ECO and final stages redone in the run 109 build on commit de7a77f (only the second slew round moves buffers): overflow 0 and no slew miss (runs/105-clean-rebuild.rst)
