@@ -47,6 +47,9 @@ exec klayout -zz -rd design_name=gsd_tile -rd in_def=$out/gsd_tile.def -rd in_fi
 
 # The merge draws pins on the pin purpose (251) only. They are copied to the drawing purpose
 # of their metal, so that the cluster's wires, which end on the pin, reach metal in the tile.
+# The file is written without time stamps, so that a rebuild gives the same bytes: sign-off's
+# levels check at the top asks for a tile run that judged this very GDS, and a rebuild that
+# differed only in its time stamps failed it (run 111).
 set copy_pins {
 import sys
 import klayout.db as db
@@ -62,7 +65,9 @@ for index in layout.layer_indexes():
         shapes = top.shapes(index)
         top.shapes(drawing).insert(shapes)
         copied += shapes.size()
-layout.write(path)
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(path, options)
 print(f"pin shapes copied to the drawing purpose: {copied}")
 }
 puts [exec $::env(PYTHON_EXE) - $out/gsd_tile.gds << $copy_pins]
