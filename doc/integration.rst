@@ -349,8 +349,10 @@ stands for the tiles by their own models.
 Sign-off
 --------
 
-The views come from the layouts that sign-off checked: the tile in run 085
-and the cluster, with the tile's views in it, in run 087.
+The layouts are those of commit de7a77f: the tile of the clean rebuild in
+run 105 and the top of run 110. Neither level has been signed off by one
+clean ``make signoff`` yet, and release 1.0 has not been made
+(runs/105-clean-rebuild.rst).
 
 .. list-table::
    :header-rows: 1
@@ -359,22 +361,31 @@ and the cluster, with the tile's views in it, in run 087.
    * - item
      - state
    * - tile
-     - SIGNOFF PASS: setup and hold in both modes at SS, TT and FF, clocks
-       and port skew, electrical rules, static drop, DRC and LVS
+     - SIGNOFF PASS (runs 106 and 112, on the same layout): setup and hold in
+       both modes at SS, TT and FF, clocks and port skew, electrical rules,
+       static drop, DRC and LVS
    * - cluster
-     - SIGNOFF OPEN: every check passes (setup +10.9 ps at SS, hold +8.1 ps
-       at FF) except the project's own goal of 280 GB/s at exactly half
-       duplicates, which measured 271.14 GB/s
+     - SIGNOFF FAIL in run 111 on one check, ``levels``, which wants a tile
+       run that judged the very GDS file: the rebuilt tile's GDS differed
+       from the judged one in its time stamps alone. The other 29 checks
+       passed: setup +30.4 ps at SS, hold +6.3 ps at FF, port skew, slew,
+       DRC, LVS, the timing audits and the goals. Run 113 ran levels, power
+       and drop again with the tile's run 112 on that file, and all three
+       passed (277.11 mW with the tiles, drop VDD 1.07%, VSS 1.44%); a run
+       limited to some checks is no sign-off
    * - both levels flat
      - setup at SS and hold at FF met in both modes, by the project's own
-       flat timing script on the netlists and parasitics of both runs
+       flat timing script on the netlists and parasitics of runs 106 and
+       111: func setup +18.2 ps, func hold +6.1 ps, shift hold +4.0 ps
    * - not checked
      - antenna rules (sign-off has none for this kit), DRC beyond the kit's
        rules in the flow, signal integrity, electromigration, and the chip's
        own package and bumps
 
-The RTL has changed since these layouts. A tracker entry is now released
-when its operation enters the read-modify-write unit, and a coalescer entry
-when its response arrives, to reach the half-duplicate goal. Neither change
-touches a port, but the views, clock figures, power and drop above describe
-the layout of the earlier RTL until the new one is signed off.
+The hand-off views built so far (``make handoff``) come from runs 085 and
+087, on the layouts of the earlier RTL; the clock and power tables above are
+from those runs too. A tracker entry is now released when its operation
+enters the read-modify-write unit, and a coalescer entry when its response
+arrives. Neither change touches a port. The clock figures of the present
+layouts are in the README (own clock report on runs 106 and 111: insertion
+607.6 ps at most, 602.0 ps to the northeast tile, 46.6 ps across the tiles).

@@ -109,3 +109,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 108,2026-12-25,both,final,27.7,0.0,5.0,1,0,,,clean rebuild on commit fdfe599 (slew buffers halfway to far loads): no slew miss but an ECO global-route overflow of 1; the flow gate stopped make signoff (runs/105-clean-rebuild.rst)
 109,2026-12-25,both,final,29.1,0.0,5.7,2,0,,,clean rebuild on commit a89b4c7 (only loads over 50 um): no slew miss but an overflow of 2; the flow gate stopped make signoff (runs/105-clean-rebuild.rst)
 110,2026-12-25,cluster,final,29.4,0.0,5.5,0,0,12208.4,70.8,top ECO and final stages redone in the run 109 build on commit de7a77f (only the second slew round moves buffers): overflow 0 and no slew miss (runs/105-clean-rebuild.rst)
+111,2026-12-25,cluster,signoff,30.4,,6.3,,0,12208.4,70.8,whole sign-off of the run 110 top with --record (record not committed): SIGNOFF FAIL on levels only (the rebuilt tile's GDS differed from the judged one in its time stamps); 29 checks pass; power and drop left the tiles out (runs/105-clean-rebuild.rst)
+112,2026-12-25,tile,signoff,18.2,,7.8,,0,11217.2,68.9,whole sign-off of run 109's tile GDS: SIGNOFF PASS with the record compared (runs/105-clean-rebuild.rst)
+113,2026-12-25,cluster,signoff,,,,,,,,sign-off's levels power and ir checks of the run 110 top with tile run 112: all pass; 277.11 mW; drop VDD 1.07% and VSS 1.44% (runs/105-clean-rebuild.rst)
