@@ -11,6 +11,11 @@ them. This page describes both grids, how we measure each copy's drop, the
 figures of sign-off run 098 (tile) and run 102 (the top's layout group, on
 the run 100 layout), and the hot spots at the power-virus load: those of run
 087, which the present top grid was built to clear, and those that remain.
+The present top (run 110) differs from the run 100 layout only in the ECO's
+slew and hold buffers; sign-off's drop on it with the tiles' power (run 113,
+with the tile's run 112) is the same as run 102's: VDD 1.07% (7.49 mV) and
+VSS 1.44% (10.0 mV) at the same two places, and every copy within 1.21% at
+1.25 times the virus power.
 
 Tile grid
 ---------

@@ -94,7 +94,9 @@ Closed:
 Open:
 
 - SIGNOFF PASS of the top in one run, and the clean `make signoff` from an empty build folder
-  (see above);
+  (see above); runs/signoff.csv still holds the top's figures of run 087, since runs 107 and
+  111 were not fit to record, so a top sign-off without `--record` fails its record check until
+  a recording run renews them;
 - the ECO adds 7,779 hold buffers in run 110 (5,252 in run 084): fewer at the mesh inputs, more on
   scan inputs, whose chains now hop between clock roots that part at the band's end buffers;
 - hot spots of the power document that remain (run 102, the same grid and placement): the
