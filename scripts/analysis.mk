@@ -79,14 +79,21 @@ $(ANALYSIS_DIR)/cluster/%/gsd_cluster.spef: $(ANALYSIS_DIR)/cluster/%/inputs.sha
 
 ## Flat timing, each mode at SS (setup) and FF (hold); every session runs before the verdict
 
+# The sessions run side by side (about 6 GB each at full size), and each is judged once all
+# have ended: a session that failed or printed no PASS fails the target.
 flat-timing: $(flat_exports)
-	@status=0; \
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+		out=$(ANALYSIS_DIR)/flat/$(flat_name)/$$mode/$$corner; \
+		mkdir -p $$out; rm -f $$out/flat_timing.log $$out/status; \
+		echo "flat timing: tile $(FLAT_TILE_STAGE), cluster $(FLAT_CLUSTER_STAGE), mode $$mode, corner $$corner, clocks $(FLAT_CLOCKS)"; \
+		{ $(call flat_inputs,$$corner) CORNER=$$corner MODE=$$mode CLOCKS=$(FLAT_CLOCKS) OUT=$$out \
+			$(call flat_session,scripts/flat_timing.tcl) > $$out/flat_timing.log 2>&1; echo $$? > $$out/status; } & \
+	done; done; wait; \
+	status=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 		out=$(ANALYSIS_DIR)/flat/$(flat_name)/$$mode/$$corner; \
-		mkdir -p $$out; \
-		echo "flat timing: tile $(FLAT_TILE_STAGE), cluster $(FLAT_CLUSTER_STAGE), mode $$mode, corner $$corner, clocks $(FLAT_CLOCKS)"; \
-		$(call flat_inputs,$$corner) CORNER=$$corner MODE=$$mode CLOCKS=$(FLAT_CLOCKS) OUT=$$out \
-			$(call flat_session,scripts/flat_timing.tcl) > $$out/flat_timing.log 2>&1 || status=1; \
+		echo "flat timing: mode $$mode, corner $$corner"; \
+		test "$$(cat $$out/status 2>/dev/null)" = 0 || { echo "FAIL: the session ended with status $$(cat $$out/status 2>/dev/null || echo unknown)"; status=1; }; \
 		grep -E '^(FIGURE|PASS|FAIL|Error)' $$out/flat_timing.log || status=1; \
 		grep -q '^PASS' $$out/flat_timing.log || status=1; \
 	done; done; \
