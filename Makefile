@@ -379,8 +379,9 @@ mutant-proofs:
 
 ## Whole rebuild and sign-off, outside CI
 
-# SIGNOFF_FLAGS passes options to both sign-off runs: a release build takes
-# SIGNOFF_FLAGS="--release --record" (the release bars, and the figures written to runs/signoff.csv).
+# SIGNOFF_FLAGS passes options to both sign-off runs: --record writes their figures to
+# runs/signoff.csv. Sign-off refuses --release beside --record, since a release compares its
+# figures with the record: the release runs come after a recording run, in runs of their own.
 SIGNOFF_FLAGS ?=
 signoff: final-tile slvt-tile views-tile image-tile final-cluster image-cluster slvt-cluster
 	python3 scripts/ci_gate.py $(T)/final/metrics.json --level gsd_tile
