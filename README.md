@@ -89,7 +89,8 @@ Closed:
 - the clock report on the same runs: insertion 602.0 ps to the northeast tile (607.6 ps
   largest, limit 650), skew across the tiles' registers 46.6 ps (limit 120), tile clock pins
   within 16.6 ps;
-- CI on a clean clone of commit de7a77f ("ci: every check passed", 46 minutes).
+- CI on clean clones of commits de7a77f and df286a8 ("ci: every check passed", 46 and 32
+  minutes; the later commits change documents, run records and the flat-timing target).
 
 Open:
 
