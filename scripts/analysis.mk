@@ -79,16 +79,18 @@ $(ANALYSIS_DIR)/cluster/%/gsd_cluster.spef: $(ANALYSIS_DIR)/cluster/%/inputs.sha
 
 ## Flat timing, each mode at SS (setup) and FF (hold); every session runs before the verdict
 
-# The sessions run side by side (about 6 GB each at full size), and each is judged once all
-# have ended: a session that failed or printed no PASS fails the target.
+# The modes of one corner run side by side, and the corners one after the other: at full size
+# the four sessions at once outgrew the machine's 47 GB and one was killed (status 137, in the
+# analysis after sign-off runs 115 and 116). Each session is judged once all have ended: a
+# session that failed or printed no PASS fails the target.
 flat-timing: $(flat_exports)
-	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	@for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
 		out=$(ANALYSIS_DIR)/flat/$(flat_name)/$$mode/$$corner; \
 		mkdir -p $$out; rm -f $$out/flat_timing.log $$out/status; \
 		echo "flat timing: tile $(FLAT_TILE_STAGE), cluster $(FLAT_CLUSTER_STAGE), mode $$mode, corner $$corner, clocks $(FLAT_CLOCKS)"; \
 		{ $(call flat_inputs,$$corner) CORNER=$$corner MODE=$$mode CLOCKS=$(FLAT_CLOCKS) OUT=$$out \
 			$(call flat_session,scripts/flat_timing.tcl) > $$out/flat_timing.log 2>&1; echo $$? > $$out/status; } & \
-	done; done; wait; \
+	done; wait; done; \
 	status=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 		out=$(ANALYSIS_DIR)/flat/$(flat_name)/$$mode/$$corner; \
