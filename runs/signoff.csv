@@ -1,31 +1,31 @@
 name,figure,value
-gsd_cluster,bench_cycles,2599
-gsd_cluster,bench_half_duplicate_gbps,271.14
-gsd_cluster,bench_half_duplicate_gbps_window_end_ns,3666.9
-gsd_cluster,bench_half_duplicate_gbps_window_start_ns,1751.6
-gsd_cluster,bench_lifetime_fixed_cycles,20
-gsd_cluster,bench_long_latency_gbps,237.1
-gsd_cluster,bench_long_latency_gbps_window_end_ns,4041.4
-gsd_cluster,bench_long_latency_gbps_window_start_ns,1831.6
-gsd_cluster,bench_random_port_gbps,247.02
-gsd_cluster,bench_random_port_gbps_window_end_ns,3871.4
-gsd_cluster,bench_random_port_gbps_window_start_ns,1776.2
-gsd_cluster,bench_throughput_gbps,281.44
-gsd_cluster,bench_throughput_gbps_window_end_ns,3606
-gsd_cluster,bench_throughput_gbps_window_start_ns,1745.3
-gsd_cluster,cell_area_um2,12487
+gsd_cluster,bench_cycles,2593
+gsd_cluster,bench_half_duplicate_gbps,280.91
+gsd_cluster,bench_half_duplicate_gbps_window_end_ns,3603.3
+gsd_cluster,bench_half_duplicate_gbps_window_start_ns,1740.7
+gsd_cluster,bench_lifetime_fixed_cycles,14
+gsd_cluster,bench_long_latency_gbps,214.51
+gsd_cluster,bench_long_latency_gbps_window_end_ns,4308.7
+gsd_cluster,bench_long_latency_gbps_window_start_ns,1866.2
+gsd_cluster,bench_random_port_gbps,256.63
+gsd_cluster,bench_random_port_gbps_window_end_ns,3784.2
+gsd_cluster,bench_random_port_gbps_window_start_ns,1770.7
+gsd_cluster,bench_throughput_gbps,281.42
+gsd_cluster,bench_throughput_gbps_window_end_ns,3600.5
+gsd_cluster,bench_throughput_gbps_window_start_ns,1739.8
+gsd_cluster,cell_area_um2,12208.4
 gsd_cluster,core_area_um2,184167
 gsd_cluster,die_area_um2,185179
 gsd_cluster,excepted_endpoints,761
 gsd_cluster,exceptions,14
-gsd_cluster,hold_slack_ns,0.008108
+gsd_cluster,hold_slack_ns,0.006287
 gsd_cluster,max_delays_ns,0.909
 gsd_cluster,period_ns,0.909
-gsd_cluster,power_mw,275.604
-gsd_cluster,setup_slack_ns,0.010855
-gsd_cluster,synth_cells,40556
+gsd_cluster,power_mw,277.115
+gsd_cluster,setup_slack_ns,0.030423
+gsd_cluster,synth_cells,40585
 gsd_cluster,timed_endpoints,76410
-gsd_cluster,wire_length_um,1.54215e+06
+gsd_cluster,wire_length_um,1.56442e+06
 gsd_tile,bench_cycles,2593
 gsd_tile,bench_half_duplicate_gbps,280.91
 gsd_tile,bench_half_duplicate_gbps_window_end_ns,3603.3
