@@ -354,9 +354,10 @@ doc/img/gsd_cluster_placed.png: $(C)/place/gsd_cluster.odb flow/cluster/image.tc
 	$(call picture,flow/cluster/image.tcl) > $(C)/place/image.log 2>&1
 	test -s $@
 
-slvt-cluster: $(C)/synth/gsd_cluster.v $(C)/place/gsd_cluster.odb
+slvt-cluster: $(C)/synth/gsd_cluster.v $(C)/place/gsd_cluster.odb $(C)/final/gsd_cluster.odb
 	python3 scripts/slvt_share.py $(C)/synth/gsd_cluster.v --top gsd_cluster
 	python3 scripts/slvt_share.py $(C)/place/gsd_cluster.def
+	python3 scripts/slvt_share.py $(C)/final/gsd_cluster.def
 
 ## Floorplan rules of both placed levels, and the check's own failing case
 
