@@ -15,7 +15,12 @@ The present top (run 110) differs from the run 100 layout only in the ECO's
 slew and hold buffers; sign-off's drop on it with the tiles' power (run 113,
 with the tile's run 112) is the same as run 102's: VDD 1.07% (7.49 mV) and
 VSS 1.44% (10.0 mV) at the same two places, and every copy within 1.21% at
-1.25 times the virus power.
+1.25 times the virus power. Release 1.0 is that layout, rebuilt from an
+empty build folder (run 114), and its sign-off runs 115 (tile) and 116 (top)
+gave the same drops again: the tile 0.213% on VDD and 0.216% on VSS, the top
+1.069% and 1.435%, and the same per-copy table and hot spots at 1.25 times
+(the project's IR script on runs 115 and 116). The top's maps below are
+those of run 116.
 
 Tile grid
 ---------
@@ -309,12 +314,12 @@ tables below.
 .. figure:: img/ir_cluster_VDD.png
    :width: 100%
 
-   VDD of the top, sign-off run 102.
+   VDD of the top, sign-off run 116 (release 1.0; run 102 gave the same map).
 
 .. figure:: img/ir_cluster_VSS.png
    :width: 100%
 
-   VSS of the top, sign-off run 102.
+   VSS of the top, sign-off run 116 (release 1.0; run 102 gave the same map).
 
 .. figure:: img/ir_tile_VDD.png
    :width: 70%
