@@ -3,7 +3,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 002,2026-12-23,tile,synth,-6.9,,,,,9094.7,,5% derate given to the synthesis estimate: 58239 cells; estimate misses by 7 ps on a port path only (runs/001-tile-first-synthesis.rst)
 003,2026-12-23,tile,place,36.0,0.0,-11.8,,,10630.7,65.3,first placement at 474 rows x 2370 sites; SS setup met under ideal clocks; FF hold misses only on core-side inputs (runs/003-tile-first-placement.rst)
 004,2026-12-23,tile,place,24.7,0.0,-13.2,,,10772.4,66.2,rst_n given the inner-edge budget and bounded into registers only; signoff --early passes lock sdc constrained exceptions taps with the tile port entries (runs/003-tile-first-placement.rst)
-005,2026-12-23,cluster,synth,-160.8,,,,,,,timed without wires by the layout tool; first cluster synthesis: 38416 cells (planned 25000); worst path is the reset bypass from rst_n into the crossbar's registers, timed only in the flow constraints (runs/005-cluster-first-synthesis.rst)
+005,2026-12-23,cluster,synth,-160.8,,,,,,,"timed without wires by the layout tool; first cluster synthesis: 38416 cells (planned 25000); worst path is the reset bypass from rst_n into the crossbar's registers, timed only in the flow constraints (runs/005-cluster-first-synthesis.rst)"
 006,2026-12-23,tile,cts,-4.6,-7.8,6.0,,,11156.0,68.5,clock tree with LVT buffers on M5 wire values: 226 ps insertion and 23 ps spread at SS; rst_n to the core-side handshake outputs misses (runs/006-tile-clock-tree.rst)
 007,2026-12-23,tile,cts,2.9,0.0,6.0,,,11117.6,68.3,SLVT tree buffers and 10 ps setup margin: 198 ps insertion and 21 ps spread at SS; gated branches balanced (runs/006-tile-clock-tree.rst)
 008,2026-12-23,tile,route,11.2,0.0,3.1,0,0,11191.5,68.7,global route with M2 0.35 / M3 0.25 / M4-M6 0.15 and no overflow; detailed route clean; hold 2 ps inside the 5 ps margin (runs/008-tile-route.rst)
@@ -41,29 +41,29 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 040,2026-12-24,cluster,place,-437.2,-25290.1,-9.9,,,,,flat receive ports with their unnamed gates grouped by connectivity: match path -177 ps but reset release through tile 0 -437 ps and the centre loop alone -173 ps; rejected (runs/039-cluster-allocator.rst)
 041,2026-12-24,cluster,place,-284.0,-19734.7,-9.9,,,,,committed RTL with the reset bypass built from kit cells and test_mode bounded at the clock gates: only the centre match (-284 ps) and the register port (-126 ps) miss (runs/039-cluster-allocator.rst)
 042,2026-12-24,cluster,route,,,,3341,,,,repairs without wire coupling: placement -360.8 ps and global route still 27950 buffers and 3341 overflow; stopped before detailed routing; rejected (runs/039-cluster-allocator.rst)
-043,2026-12-24,cluster,place,-320.7,-44283.6,-8.8,,,,,allocator as its own unit in a 60 um region at the band's centre, built inside the top: rejected (runs/039-cluster-allocator.rst)
-044,2026-12-24,cluster,place,-96.8,-2391.7,-10.3,,,,,allocator synthesized apart and its netlist handed to the top: centre credit loop -96.8 ps, match -89.7 ps (runs/039-cluster-allocator.rst)
+043,2026-12-24,cluster,place,-320.7,-44283.6,-8.8,,,,,"allocator as its own unit in a 60 um region at the band's centre, built inside the top: rejected (runs/039-cluster-allocator.rst)"
+044,2026-12-24,cluster,place,-96.8,-2391.7,-10.3,,,,,"allocator synthesized apart and its netlist handed to the top: centre credit loop -96.8 ps, match -89.7 ps (runs/039-cluster-allocator.rst)"
 045,2026-12-24,cluster,place,-175.5,-6590.8,-10.1,,,,,credit count a cycle behind the match: the centre loop leaves the worst paths; the port read onto the band (-175.5 ps) varies from run to run (runs/039-cluster-allocator.rst)
-046,2026-12-24,cluster,final,-69.5,-2608.1,6.1,0,0,12048.8,73.4,commit a68d4c4 to GDS: placement -110.5 ps, tree -48.2 ps, routed -69.5 ps, all in the allocator; insertion 593.5 ps; no router violation (runs/039-cluster-allocator.rst)
-047,2026-12-24,cluster,signoff,-64.9,,,,,,,first sign-off of the top on the run 046 layout, stopped in DRC: raw reset 993 ps late at tile 7, allocator -64.9 ps, 1703 ports without a buffer, stale bump copy; IR, routing, LVS, gate-level simulation and crossings pass (runs/047-cluster-first-signoff.rst)
+046,2026-12-24,cluster,final,-69.5,-2608.1,6.1,0,0,12048.8,73.4,"commit a68d4c4 to GDS: placement -110.5 ps, tree -48.2 ps, routed -69.5 ps, all in the allocator; insertion 593.5 ps; no router violation (runs/039-cluster-allocator.rst)"
+047,2026-12-24,cluster,signoff,-64.9,,,,,,,"first sign-off of the top on the run 046 layout, stopped in DRC: raw reset 993 ps late at tile 7, allocator -64.9 ps, 1703 ports without a buffer, stale bump copy; IR, routing, LVS, gate-level simulation and crossings pass (runs/047-cluster-first-signoff.rst)"
 048,2026-12-24,cluster,route,-89.1,-3196.6,-3.7,6,0,,71.6,allocator in SLVT cells only: tree -38.2 ps but routed -89.1 ps; rejected (runs/039-cluster-allocator.rst)
-049,2026-12-24,cluster,final,3.7,0.0,-14.9,0,0,12107.2,73.7,commit 1061116 to GDS: placement -122.0 ps, tree +31.8 ps, routed +3.7 ps at SS; hold -14.9 ps on core-side inputs; a clean clone gives the same figures (runs/049-cluster-closed-setup.rst)
-050,2026-12-24,cluster,signoff,7.1,,-16.7,,,,,whole sign-off of the run 049 layout, stopped in DRC (31 of 377 windows): setup met; hold on core-side inputs, removal of cfg_rst_n in shift, 11 pins over the slew limit and the core-side port buffers open (runs/049-cluster-closed-setup.rst)
+049,2026-12-24,cluster,final,3.7,0.0,-14.9,0,0,12107.2,73.7,"commit 1061116 to GDS: placement -122.0 ps, tree +31.8 ps, routed +3.7 ps at SS; hold -14.9 ps on core-side inputs; a clean clone gives the same figures (runs/049-cluster-closed-setup.rst)"
+050,2026-12-24,cluster,signoff,7.1,,-16.7,,,,,"whole sign-off of the run 049 layout, stopped in DRC (31 of 377 windows): setup met; hold on core-side inputs, removal of cfg_rst_n in shift, 11 pins over the slew limit and the core-side port buffers open (runs/049-cluster-closed-setup.rst)"
 051,2026-12-24,cluster,final,-25.5,-166.7,-16.5,19,0,12063.7,73.5,hold check kept on cfg_rst_n in the flow and the rst_n trunk left to repair: routed -25.5 ps in the allocator; rejected (runs/049-cluster-closed-setup.rst)
-052,2026-12-24,cluster,final,4.2,0.0,-14.7,30,0,12113.4,73.8,ECO round of run 049 with slew fixes by pin and two hold cells ahead of cfg_rst_n's synchronizer; sign-off slack and electrical: setup +7.1 ps, removal met, 4 pins over the slew limit, hold -16.5 ps on core-side inputs (runs/049-cluster-closed-setup.rst)
-053,2026-12-24,cluster,signoff,7.1,,-16.5,,,,,whole sign-off of the run 052 layout, stopped in DRC after 28 of 377 windows: every check that reported passes but slack (hold on core-side inputs) and electrical (4 slew pins, core-side port buffers) (runs/049-cluster-closed-setup.rst)
-054,2026-12-24,cluster,route,-11.4,-37.8,-34.3,411,0,,74.2,tiles' clock pins fed from the branches and the top's band roots one buffer lower (top 15.8 ps after the tiles at SS): ECO extraction stopped on 19 layout faults; not finished, rejected for this session (runs/049-cluster-closed-setup.rst)
-055,2026-12-24,cluster,signoff,-288.8,,-16.0,,,,,whole sign-off of the run 052 layout to its end (DRC 54 min at -j 8): FAIL on slack (cfg_rst_n into u_reg_port's synchronizer behind 11 hold buffers; core-side hold), clocks (port skew 83.2 ps against 45.5), electrical (1657 core ports unbuffered), levels and record; DRC open on M5.AUX.3 and V6.S.1-2-3 in the grid's via stacks; 24 checks pass (runs/055-cluster-port-strips.rst)
-056,2026-12-24,cluster,final,-0.1,-0.1,4.8,11,0,12270.2,71.2,port strips of three rows between each core-side tile edge and the die edge with the core ports' buffers placed in front of their ports; one-cut via stacks from the rails to M7; core pins 0.12 um long; placement -158.7 ps, tree +45.8 ps, routed -0.1 ps; hold +4.8 ps (runs/055-cluster-port-strips.rst)
+052,2026-12-24,cluster,final,4.2,0.0,-14.7,30,0,12113.4,73.8,"ECO round of run 049 with slew fixes by pin and two hold cells ahead of cfg_rst_n's synchronizer; sign-off slack and electrical: setup +7.1 ps, removal met, 4 pins over the slew limit, hold -16.5 ps on core-side inputs (runs/049-cluster-closed-setup.rst)"
+053,2026-12-24,cluster,signoff,7.1,,-16.5,,,,,"whole sign-off of the run 052 layout, stopped in DRC after 28 of 377 windows: every check that reported passes but slack (hold on core-side inputs) and electrical (4 slew pins, core-side port buffers) (runs/049-cluster-closed-setup.rst)"
+054,2026-12-24,cluster,route,-11.4,-37.8,-34.3,411,0,,74.2,"tiles' clock pins fed from the branches and the top's band roots one buffer lower (top 15.8 ps after the tiles at SS): ECO extraction stopped on 19 layout faults; not finished, rejected for this session (runs/049-cluster-closed-setup.rst)"
+055,2026-12-24,cluster,signoff,-288.8,,-16.0,,,,,"whole sign-off of the run 052 layout to its end (DRC 54 min at -j 8): FAIL on slack (cfg_rst_n into u_reg_port's synchronizer behind 11 hold buffers; core-side hold), clocks (port skew 83.2 ps against 45.5), electrical (1657 core ports unbuffered), levels and record; DRC open on M5.AUX.3 and V6.S.1-2-3 in the grid's via stacks; 24 checks pass (runs/055-cluster-port-strips.rst)"
+056,2026-12-24,cluster,final,-0.1,-0.1,4.8,11,0,12270.2,71.2,"port strips of three rows between each core-side tile edge and the die edge with the core ports' buffers placed in front of their ports; one-cut via stacks from the rails to M7; core pins 0.12 um long; placement -158.7 ps, tree +45.8 ps, routed -0.1 ps; hold +4.8 ps (runs/055-cluster-port-strips.rst)"
 057,2026-12-24,cluster,signoff,5.7,,3.7,,,,,sign-off's slack and electrical checks alone on the run 056 layout: slack passes in both modes at every corner; electrical fails on the rst_n trunk's first leg (0.540 ns) and 34 ports without a buffer (runs/055-cluster-port-strips.rst)
-058,2026-12-24,tile,signoff,26.7,0.0,5.0,0,0,11147,68.4,whole sign-off of the tile in the run 056 build folder: SIGNOFF PASS, recorded (runs/055-cluster-port-strips.rst)
+058,2026-12-24,tile,signoff,26.7,0.0,5.0,0,0,11147,68.4,"whole sign-off of the tile in the run 056 build folder: SIGNOFF PASS, recorded (runs/055-cluster-port-strips.rst)"
 059,2026-12-24,cluster,signoff,5.7,,3.7,,,,,whole sign-off of the run 056 layout stopped in DRC: IR drop fails in the port strips (VDD 3.80% and VSS 2.39% against 1.9%) where only one M8 strap crosses each strip; electrical as in run 057 (runs/059-cluster-port-skew.rst)
 060,2026-12-24,cluster,final,13.1,0.0,5.9,3,0,12019.3,69.7,M6 straps along the port strips' rails with vias to the tiles' M7 straps; port buffers given back at the ECO and to the scan ports at placement; rst_n trunk stations up the west channel; port registers' clock leaves delayed toward the median (77 buffers); placement -147.1 ps (runs/059-cluster-port-skew.rst)
 061,2026-12-24,cluster,signoff,30.4,,2.9,,0,,,whole sign-off of the run 060 layout: every check passes but goals (half duplicates) and four pending rows that nothing fails under any more; port skew 31.4 ps; IR 1.29%; DRC clean over 377 windows (runs/059-cluster-port-skew.rst)
 062,2026-12-24,cluster,final,-5.6,-18.4,5.1,40,0,,,placement repair with area priced lower and reachable ends closed: placement -94.8 ps but the tree +17.7 ps and routed -5.6 ps; rejected (runs/059-cluster-port-skew.rst)
 063,2026-12-24,cluster,eco,-32.1,,5.6,10,13,,,mesh regions dropped before the placement's repair and port registers held to the band ends: placement +43.7 ps; the ECO's router left 13 violations in the allocator after two rounds; rejected (runs/059-cluster-port-skew.rst)
 064,2026-12-24,cluster,final,-24.5,-780.6,5.5,668,0,12227.9,70.9,mesh regions dropped before the placement's repair: placement +56.1 ps; routed -24.5 ps with an overflow of 668; rejected (runs/059-cluster-port-skew.rst)
-065,2026-12-24,cluster,signoff,30.4,,2.9,,0,,,whole sign-off of the run 060 layout with the corrected pending list: SIGNOFF OPEN, 29 checks pass, only the half-duplicate goal open (runs/059-cluster-port-skew.rst)
+065,2026-12-24,cluster,signoff,30.4,,2.9,,0,,,"whole sign-off of the run 060 layout with the corrected pending list: SIGNOFF OPEN, 29 checks pass, only the half-duplicate goal open (runs/059-cluster-port-skew.rst)"
 066,2026-12-24,cluster,final,-140.1,-586.4,5.4,6,0,12141.5,70.4,mesh port buffers and repair cells joined to the mesh regions: placement -141.1 ps (the repair moves and legalizes cells itself); the ECO put a slew buffer at a tile's corner (-140.1 ps); with the ECO's buffers at their pins -9.2 ps (066b); rejected (runs/066-cluster-placement-repair.rst)
 067,2026-12-24,cluster,final,-17.4,-48.2,7.3,13,0,12275.6,71.2,mesh regions dropped before the placement's repair with the ECO fix: placement +42.5 ps; routed -17.4 ps from the allocator into the west receive units (runs/066-cluster-placement-repair.rst)
 068,2026-12-24,cluster,final,12.4,0.0,6.0,4,0,12019.3,69.7,run 060 flow with the ECO's slew buffers at their pins: placement -147.1 ps (runs/066-cluster-placement-repair.rst)
@@ -73,7 +73,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 072,2026-12-24,cluster,signoff,22.6,,1.2,,,,,whole sign-off of the run 071 layout stopped before DRC: slack passes (hold +1.2 ps at the mesh response ports); electrical fails on 3 slew pins of one scan flop's net behind an ECO slew buffer (runs/066-cluster-placement-repair.rst)
 073,2026-12-24,cluster,final,11.2,0.0,4.7,4,0,12288.8,71.3,run 071 with the ECO's slew buffers beside their drivers (runs/066-cluster-placement-repair.rst)
 074,2026-12-24,cluster,final,10.6,0.0,8.0,4,0,12376.5,71.8,run 073 with the ECO's hold repair below 8 ps: placement +42.7 ps; routed +10.6 ps setup and +8.0 ps hold (runs/066-cluster-placement-repair.rst)
-075,2026-12-24,cluster,signoff,,,-2.3,,,,,whole sign-off of the run 074 layout stopped before DRC: electrical passes; hold fails by 2.3 ps at mesh0_rsp_flit[19] into its receive register, +17.3 ps by the flow (sign-off's extraction puts the clock there 31 ps later) (runs/066-cluster-placement-repair.rst)
+075,2026-12-24,cluster,signoff,,,-2.3,,,,,"whole sign-off of the run 074 layout stopped before DRC: electrical passes; hold fails by 2.3 ps at mesh0_rsp_flit[19] into its receive register, +17.3 ps by the flow (sign-off's extraction puts the clock there 31 ps later) (runs/066-cluster-placement-repair.rst)"
 076,2026-12-24,cluster,final,10.6,0.0,8.0,4,0,12376.5,71.8,run 074 with the cuts' resistance set before the flow's extraction: every figure equal; not kept (runs/066-cluster-placement-repair.rst)
 077,2026-12-24,cluster,final,10.3,0.0,9.9,517,0,12656.3,73.4,run 074 with 25 ps more hold margin behind the mesh inputs: 6947 hold buffers; overflow 517 after the ECO's global route and no router violation (runs/066-cluster-placement-repair.rst)
 078,2026-12-24,cluster,signoff,,,,,,,,whole sign-off of the run 077 layout stopped in DRC: slack passes; electrical fails on 6 slew pins behind hold buffers legalized up to 29 um from their pins (runs/066-cluster-placement-repair.rst)
@@ -85,7 +85,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 084,2026-12-25,cluster,final,10.5,0.0,8.1,0,0,12487.0,72.4,regions for global placement only and the ECO in two rounds on parasitics extracted from the DEF as sign-off extracts them: placement +42.7 ps; 5252 hold buffers; the flow's own extraction read the same layout at -9.4 ps (runs/084-cluster-eco-extraction.rst)
 085,2026-12-25,tile,signoff,26.7,0.0,5.0,0,0,11147,68.4,whole sign-off of the tile rebuilt on a new machine from commit 25604db: SIGNOFF PASS with the figures of run 058 (runs/084-cluster-eco-extraction.rst)
 086,2026-12-25,cluster,signoff,10.9,,8.1,,,,,sign-off's slack and electrical checks of the run 084 layout: both pass (runs/084-cluster-eco-extraction.rst)
-087,2026-12-25,cluster,signoff,10.9,,8.1,,0,12487,72.4,whole sign-off of the run 084 layout: SIGNOFF OPEN, 29 checks pass, only the half-duplicate goal open; port skew 44.6 ps against 45.45 (runs/084-cluster-eco-extraction.rst)
+087,2026-12-25,cluster,signoff,10.9,,8.1,,0,12487,72.4,"whole sign-off of the run 084 layout: SIGNOFF OPEN, 29 checks pass, only the half-duplicate goal open; port skew 44.6 ps against 45.45 (runs/084-cluster-eco-extraction.rst)"
 088,2026-12-25,tile,bench,,,,,,,,tracker entry done when its op enters the RMW unit (commit 5933b16): half duplicate 277.90 GB/s against the model's 280.1 (runs/088-entry-release.rst)
 089,2026-12-25,tile,bench,,,,,,,,coalescer entry freed when its response is taken (commit 0caa0b1): half duplicate 280.91 GB/s against the model's 280.3 (runs/088-entry-release.rst)
 090,2026-12-25,tile,final,18.0,0.0,6.1,0,0,11171.1,68.6,tile flow on commit 0caa0b1: 66630 cells (runs/088-entry-release.rst)
@@ -112,3 +112,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 111,2026-12-25,cluster,signoff,30.4,,6.3,,0,12208.4,70.8,whole sign-off of the run 110 top with --record (record not committed): SIGNOFF FAIL on levels only (the rebuilt tile's GDS differed from the judged one in its time stamps); 29 checks pass; power and drop left the tiles out (runs/105-clean-rebuild.rst)
 112,2026-12-25,tile,signoff,18.2,,7.8,,0,11217.2,68.9,whole sign-off of run 109's tile GDS: SIGNOFF PASS with the record compared (runs/105-clean-rebuild.rst)
 113,2026-12-25,cluster,signoff,,,,,,,,sign-off's levels power and ir checks of the run 110 top with tile run 112: all pass; 277.11 mW; drop VDD 1.07% and VSS 1.44% (runs/105-clean-rebuild.rst)
+114,2026-12-25,both,final,29.4,0.0,5.5,0,0,12208.4,70.8,clean make signoff of commit 59f3124 from an empty build: both levels equal runs 105 (tile) and 110 (top); the flow gate passed on both (runs/114-release.rst)
+115,2026-12-25,tile,signoff,18.2,,7.8,,0,11217.2,68.9,whole sign-off of the run 114 tile with --record in make signoff: SIGNOFF PASS (27 checks) (runs/114-release.rst)
+116,2026-12-25,cluster,signoff,30.4,,6.3,,0,12208.4,70.8,whole sign-off of the run 114 top with --record in make signoff: SIGNOFF PASS (30 checks; levels on run 115); 277.11 mW; drop VDD 1.07% VSS 1.44%; port skew 20.5 ps at SS (runs/114-release.rst)
+117,2026-12-26,tile,signoff,18.2,,7.8,,0,11217.2,68.9,release run of the run 114 tile (--release on commit df8a63e): SIGNOFF PASS (28 checks; record compared and met) (runs/114-release.rst)
+118,2026-12-26,cluster,signoff,30.4,,6.3,,0,12208.4,70.8,release run of the run 114 top (--release on commit df8a63e): SIGNOFF PASS (31 checks; levels on run 115; record compared and met): release 1.0 (runs/114-release.rst)
