@@ -99,7 +99,7 @@ at the top's registers below is the one that the port budgets count from.
 ``cfg_clk`` (10 ns) is asynchronous to ``clk`` and needs no phase relation to
 it. Both clocks must run during reset. In scan shift both run at 10 ns.
 
-.. list-table:: Clock arrival at the registers (routed top of sign-off run 087 with the tiles of run 085)
+.. list-table:: Clock arrival at the registers (sign-off run 116 of release 1.0, the largest insertion and the skew by the project's clock report on runs 115 and 116)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -108,21 +108,25 @@ it. Both clocks must run during reset. In scan shift both run at 10 ns.
      - TT
      - FF
    * - ``clk``, mean arrival at the top's registers
-     - 562.1 ps
-     - 455.5 ps
-     - 399.4 ps
+     - 581.9 ps
+     - 472.0 ps
+     - 414.3 ps
    * - ``clk``, largest insertion to a register
-     - 606.6 ps
+     - 607.6 ps
+     -
+     -
+   * - ``clk``, insertion to the northeast tile's registers (largest)
+     - 602.0 ps
      -
      -
    * - ``clk``, skew across the tiles' registers
-     - 44.6 ps
+     - 46.6 ps
      -
      -
    * - ``cfg_clk``, mean arrival at the top's registers
-     - 243.0 ps
-     - 200.0 ps
-     - 177.4 ps
+     - 177.8 ps
+     - 139.4 ps
+     - 118.8 ps
 
 The Liberty views give the insertion of each clock at each corner as its
 minimum and maximum clock tree path, from which the chip's tree builder can
@@ -232,7 +236,7 @@ bumps). Each bump has a 16 µm pad that lands on the cluster's M9 straps of
 its own net under the pad, and the chip's bump grid must match these
 places.
 
-.. list-table:: Power and static drop at the power-virus load (sign-off runs 085 and 087, TT)
+.. list-table:: Power and static drop at the power-virus load (sign-off runs 115 and 116 of release 1.0, TT; the last row by the project's IR table on those runs)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -240,22 +244,28 @@ places.
      - power
      - VDD drop
      - VSS drop
-   * - one tile (limit 0.5%)
-     - 29.7 mW
-     - 0.189%
-     - 0.182%
-   * - top (limit 1.9%)
-     - 37.8 mW
-     - 1.527%
-     - 1.201%
+   * - one tile, its own grid (limit 0.5%)
+     - 29.89 mW
+     - 0.213%
+     - 0.216%
+   * - top's own cells, from the bumps (limit 1.9%)
+     - 37.95 mW
+     - 1.069%
+     - 1.435%
    * - cluster, eight tiles and the top
-     - 275.6 mW
-     - 1.716%
-     - 1.383%
+     - 277.11 mW
+     - 1.069%
+     - 1.435%
    * - cluster at 1.25 times the load (limit 3%)
      -
-     - 2.145%
-     - 1.728%
+     - 1.337%
+     - 1.794%
+
+The cluster's worst point at either load is in the top's own cells: the
+band's west end on VDD and the southwest corner rows on VSS. A tile copy's
+worst cell, its supply pins' drop in the top's analysis plus its own drop,
+is at most 1.208% on VDD (``u_tile1``) and 1.158% on VSS (``u_tile2``) at
+1.25 times; the power document has every copy.
 
 Drop is measured from the bumps as ideal feed points. The limits give the
 whole 3% at 1.25 times the virus power to the cluster, 0.5% to a tile and
@@ -263,7 +273,7 @@ whole 3% at 1.25 times the virus power to the cluster, 0.5% to a tile and
 The drop in the package, the bumps and the chip's supply to them therefore
 comes on top of the cluster's 3%, and it is the chip's to budget. Where the
 chip counts 3% from its own supply to the cluster's cells, its grid can take
-only what the cluster leaves unused: 0.85% on VDD and 1.27% on VSS at 1.25
+only what the cluster leaves unused: 1.66% on VDD and 1.20% on VSS at 1.25
 times the virus power. The IR maps of the hand-off show where the drop
 lies.
 
@@ -282,7 +292,9 @@ Hand-off views
 
 ``make handoff`` writes every view of both levels into ``build/handoff``
 from the final layouts and the sign-off runs, which it reads and never
-rebuilds (``make signoff`` comes first). ``HANDOFF_RUN`` and
+rebuilds (``make signoff`` comes first). The views of release 1.0 come from
+runs 115 and 116 in the clean build of run 114: 59 files, written in 29
+minutes (runs/114-release.rst). ``HANDOFF_RUN`` and
 ``HANDOFF_TILE_RUN`` name the sign-off runs of the cluster and the tile, and
 ``MANIFEST.txt`` lists every file with its size, its SHA-256 digest and the
 stage and run that made it. The manifest is not written, and the make fails,
@@ -349,10 +361,11 @@ stands for the tiles by their own models.
 Sign-off
 --------
 
-The layouts are those of commit de7a77f: the tile of the clean rebuild in
-run 105 and the top of run 110. Neither level has been signed off by one
-clean ``make signoff`` yet, and release 1.0 has not been made
-(runs/105-clean-rebuild.rst).
+Release 1.0 (doc/release.rst) is the layouts of one clean rebuild: the tile
+of run 114 and the top of run 114, equal to runs 105 and 110. Both were
+signed off by one ``make signoff`` from an empty build folder (runs 115 and
+116) and again with ``--release`` (runs 117 and 118); the hand-off views come
+from runs 115 and 116 (runs/114-release.rst).
 
 .. list-table::
    :header-rows: 1
@@ -361,31 +374,26 @@ clean ``make signoff`` yet, and release 1.0 has not been made
    * - item
      - state
    * - tile
-     - SIGNOFF PASS (runs 106 and 112, on the same layout): setup and hold in
-       both modes at SS, TT and FF, clocks and port skew, electrical rules,
-       static drop, DRC and LVS
+     - SIGNOFF PASS (run 115, and run 117 with ``--release``): setup
+       +18.2 ps at SS and hold +7.8 ps at FF in both modes, clocks and port
+       skew, electrical rules, static drop 0.216%, DRC and LVS
    * - cluster
-     - SIGNOFF FAIL in run 111 on one check, ``levels``, which wants a tile
-       run that judged the very GDS file: the rebuilt tile's GDS differed
-       from the judged one in its time stamps alone. The other 29 checks
-       passed: setup +30.4 ps at SS, hold +6.3 ps at FF, port skew, slew,
-       DRC, LVS, the timing audits and the goals. Run 113 ran levels, power
-       and drop again with the tile's run 112 on that file, and all three
-       passed (277.11 mW with the tiles, drop VDD 1.07%, VSS 1.44%); a run
-       limited to some checks is no sign-off
+     - SIGNOFF PASS (run 116, and run 118 with ``--release``): setup
+       +30.4 ps at SS and hold +6.3 ps at FF in both modes, port registers
+       within 20.5 ps (SS), 18.3 ps (TT) and 16.9 ps (FF) of the mean clock
+       arrival, no pin over its slew limit, static drop 1.435%, DRC and LVS,
+       the timing audits, the levels check against the tile's run and the
+       goals (half duplicates 280.91 GB/s)
    * - both levels flat
      - setup at SS and hold at FF met in both modes, by the project's own
-       flat timing script on the netlists and parasitics of runs 106 and
-       111: func setup +18.2 ps, func hold +6.1 ps, shift hold +4.0 ps
+       flat timing script on the netlists and parasitics of runs 115 and
+       116: func setup +18.2 ps (+44.9 ps across a tile edge), func hold
+       +6.1 ps (+20.5 ps), shift hold +4.0 ps (+18.3 ps)
+   * - sampled
+     - sign-off's DRC deck runs on a sample of windows of 10 µm: 36 of the
+       tile's 169 and 377 of the cluster's 1,881. Markers of the rules that
+       the kit's own blocks break too are counted and not judged
    * - not checked
      - antenna rules (sign-off has none for this kit), DRC beyond the kit's
        rules in the flow, signal integrity, electromigration, and the chip's
        own package and bumps
-
-The hand-off views built so far (``make handoff``) come from runs 085 and
-087, on the layouts of the earlier RTL; the clock and power tables above are
-from those runs too. A tracker entry is now released when its operation
-enters the read-modify-write unit, and a coalescer entry when its response
-arrives. Neither change touches a port. The clock figures of the present
-layouts are in the README (own clock report on runs 106 and 111: insertion
-607.6 ps at most, 602.0 ps to the northeast tile, 46.6 ps across the tiles).

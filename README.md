@@ -7,7 +7,7 @@ row into a slot of its scratchpad as eight FP32 or sixteen bfloat16 values. The 
 levels: eight copies of the hardened tile `gsd_tile` and the top `gsd_cluster`, which holds the
 mesh ports, the response crossbar, the request arbiter and the register port.
 
-![The routed cluster: eight tiles around the band with the top's logic (run 110)](doc/img/gsd_cluster.png)
+![The routed cluster of release 1.0: eight tiles around the band with the top's logic (run 114, drawn the same in run 110)](doc/img/gsd_cluster.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the chip team's notes are in
@@ -15,46 +15,51 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 [doc/power.rst](doc/power.rst). The tools, their versions and which step each runs are in
 [tools/README.rst](tools/README.rst).
 
+## Release 1.0
+
+Release 1.0 is commit df8a63e: the design and scripts of commit 59f3124, which one clean
+`make signoff` rebuilt and signed off at both levels (SIGNOFF PASS, runs 115 and 116), with the
+flat-timing target of commit 0b90c64 and the record of those runs. The release runs with
+`--release` are runs 117 and 118, and the hand-off views come from runs 115 and 116. Every figure
+below comes from these runs, in one fresh clone with an empty build folder, unless its row says
+otherwise. doc/release.rst lists what the release holds and its known limits, and
+runs/114-release.rst is the record.
+
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 909 ps, slack >= 0 | tile +18.2 ps, top +30.4 ps at sign-off (the top by the tile's Liberty view); top +29.4 ps by the flow | sign-off runs 106, 111; run 110 |
-| hold at FF | slack >= 0 | tile +7.8 ps, top +6.3 ps at sign-off; top +5.5 ps by the flow | sign-off runs 106, 111; run 110 |
-| flat timing of both levels (own script, sign-off's routed netlists and extracted wires) | slack >= 0 | met in both modes: func setup +18.2 ps (+44.9 ps across a tile edge), func hold +6.1 ps (+20.5 ps), shift hold +4.0 ps (+18.3 ps) | sign-off runs 106 and 111, `make -f scripts/analysis.mk flat-timing` |
-| workload throughput (power virus) | >= 280 GB/s | 281.42 GB/s | testbench, commit b5c1db6 and later |
-| half-duplicate throughput (project goal) | >= 280 GB/s | 280.91 GB/s | testbench, commit 0caa0b1 and later |
-| random-port stress | 253 to 261 GB/s expected | 256.63 GB/s | testbench |
-| long round trip (L = 30) | 281.63 x 32 / (12 + L) = 214.57 GB/s within 3% | 214.51 GB/s | testbench, commit eceae4c |
-| port registers against their mean clock arrival | within 5% of the period (45.5 ps) at every corner | 20.5 ps at SS, 18.3 ps at TT, 16.9 ps at FF; 44.6 ps at SS in sign-off run 087 | sign-off run 111 |
+| core clock, setup at SS (0.63 V, 100 C) | 909 ps, slack >= 0 | tile +18.2 ps, top +30.4 ps at sign-off (the top by the tile's Liberty view); top +29.4 ps by the flow | sign-off runs 115, 116; flow run 114 |
+| hold at FF | slack >= 0 | tile +7.8 ps, top +6.3 ps at sign-off; top +5.5 ps by the flow | sign-off runs 115, 116; flow run 114 |
+| flat timing of both levels (own script, sign-off's routed netlists and extracted wires) | slack >= 0 | met in both modes: func setup +18.2 ps (+44.9 ps across a tile edge), func hold +6.1 ps (+20.5 ps), shift setup +293.5 ps, shift hold +4.0 ps (+18.3 ps) | `make -f scripts/analysis.mk flat-timing` on runs 115 and 116 |
+| workload throughput (power virus) | >= 280 GB/s | 281.42 GB/s | sign-off run 116 (testbench) |
+| half-duplicate throughput (project goal) | >= 280 GB/s | 280.91 GB/s | sign-off run 116 (testbench) |
+| random-port stress | 253 to 261 GB/s expected | 256.63 GB/s | sign-off run 116 (testbench) |
+| long round trip (L = 30) | 281.63 x 32 / (12 + L) = 214.57 GB/s within 3% | 214.51 GB/s | sign-off run 116 (testbench) |
+| port registers against their mean clock arrival | within 5% of the period (45.5 ps) at every corner | 20.5 ps at SS, 18.3 ps at TT, 16.9 ps at FF (44.6 ps at SS in sign-off run 087) | sign-off run 116 |
 | mesh input to scratchpad write | <= 12 cycles | 12 cycles since commit b5c1db6 (13 before) | specification, section Pipeline |
-| insertion delay to the registers | <= 650 ps | 602.0 ps to the northeast tile's registers, 607.6 ps largest, at SS | own clock report on sign-off runs 106 and 111 |
-| skew across the tiles' registers | <= 120 ps | 46.6 ps at SS; tile means within 16.7 ps, tile clock pins within 16.6 ps | own clock report on sign-off runs 106 and 111 |
-| tile utilization | 70% | 68.9% | runs 094, 105 |
-| outline (die-area goals) | tile <= 16,660 um2, cluster <= 185,200 um2 | tile 16,656 um2 (129.06 um square); cluster 185,178 um2 (564.948 x 327.780 um) | sign-off runs 106, 111 |
-| SLVT share | <= 35% of cells | tile 8.8% synthesized, 5.9% routed; top 4.1% synthesized, 15.2% routed | own script on runs 105 and 110 |
-| static IR drop, tile (at the virus power) | <= 0.5% | 0.216% (1.51 mV, worst rail) | sign-off runs 098, 106 |
-| static IR drop, top (at the virus power) | <= 1.9% | VDD 1.07% (7.49 mV, band's west end), VSS 1.44% (10.0 mV, southwest corner rows), fed at the bumps; 1.53% and 1.20% in run 087 | sign-off run 113 (`--only levels,power,ir`; run 102 gave the same) |
-| IR drop per tile copy with the top's, at 1.25 times the virus power | <= 3% | every copy within 1.21% (u_tile1 VDD); the top's own worst 1.79% (VSS) | own script (`scripts/ir_maps.py`) on runs 112 and 113 (the same on runs 098 and 102) |
-| cells (synthesized, as sign-off's size check counts them) | tile <= 74,000, top <= 50,000 | tile 58,374; top 40,585. Placed, with the tree, repair and ECO cells: tile 66,909, top 73,752 | sign-off runs 106, 111 |
+| insertion delay to the registers | <= 650 ps | 602.0 ps to the northeast tile's registers, 607.6 ps largest, at SS | own clock report on runs 115 and 116 |
+| skew across the tiles' registers | <= 120 ps | 46.6 ps at SS; tile means within 16.7 ps, tile clock pins within 16.6 ps | own clock report on runs 115 and 116 |
+| tile utilization | 70% | 68.9% | run 114 |
+| outline (die-area goals) | tile <= 16,660 um2, cluster <= 185,200 um2 | tile 16,656 um2 (129.06 um square); cluster 185,178 um2 (564.948 x 327.780 um) | sign-off runs 115, 116 |
+| SLVT share | <= 35% of cells | tile 8.8% synthesized, 5.9% routed; top 4.1% synthesized, 15.2% routed | own script on run 114 |
+| static IR drop, tile (at the virus power) | <= 0.5% | VDD 0.213%, VSS 0.216% (1.51 mV) | sign-off run 115 |
+| static IR drop, top (at the virus power) | <= 1.9% | VDD 1.07% (7.49 mV, band's west end), VSS 1.44% (10.0 mV, southwest corner rows), fed at the bumps | sign-off run 116 |
+| IR drop per tile copy with the top's, at 1.25 times the virus power | <= 3% | every copy within 1.21% (u_tile1 VDD); the top's own worst 1.79% (VSS) | own script (`scripts/ir_maps.py`) on runs 115 and 116 |
+| power at the virus load (TT) | reported | 277.11 mW, 29.89 mW a tile | sign-off runs 115, 116 |
+| cells (synthesized, as sign-off's size check counts them) | tile <= 74,000, top <= 50,000 | tile 58,374; top 40,585. Placed, with the tree, repair and ECO cells: tile 66,909, top 73,752 | sign-off runs 115, 116 |
 
 ## Status
 
-Not signed off. The layouts are those of commit de7a77f: the tile of run 105 (a clean rebuild,
-byte for byte the tile of runs 094 and 109 but for the GDS's time stamps) and the top of run 110.
-The tile's whole sign-off, run 106, ends in SIGNOFF PASS. The top's whole sign-off, run 111,
-passed 29 checks (DRC, LVS, the timing audits, electrical rules, slack and the goals among them;
-its power and drop left the tiles' current out) and failed one, `levels`: it wants a tile run that judged this very GDS file, and the
-tile's GDS of run 109's build differed from run 106's in its time stamps alone. Tile run 112
-judged that file (SIGNOFF PASS, 28 checks), and sign-off's levels, power and drop checks of the
-top then ran again with it and passed (run 113: 277.11 mW with the tiles, drop VDD 1.07% and VSS
-1.44%). These runs are no single sign-off, and the clean
-`make signoff` did not run to its end in this session: its first run (commit 3598b4e) found one
-slew miss at the top (run 107), and the two clean rebuilds with the fix (runs 108, 109) were
-stopped by the flow gate on a global-route overflow of 1 and 2; runs/105-clean-rebuild.rst has
-the record. Commit df286a8 writes the tile's GDS without time stamps, so that the next clean
-`make signoff` can sign both levels off; it takes about three and a half hours here and must run
-alone (a top sign-off holds up to 33 GB of the machine's 47).
+Signed off. One `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit 59f3124 with
+an empty build folder (run 114, alone on the machine) rebuilt both levels in 20 minutes, equal to
+runs 105 and 110, and both levels ended in SIGNOFF PASS: the tile in run 115 (27 checks) and the
+top in run 116 (30 checks, `levels` included). The make then failed in its own flat timing,
+whose four sessions side by side outgrew the machine's memory (one killed, status 137); commit
+0b90c64 runs them two at a time, and the rest of `make signoff` (flat timing, clock report, IR
+maps, scan flush) then passed in the same build. The release runs with `--release`, on
+commit df8a63e in the same build, passed too: the tile in run 117 (28 checks) and the top in
+run 118 (31 checks), each with its record compared and met.
 
 The RTL was frozen at commit e00bf5d. The freeze was lifted for one cause, the half-duplicate
 goal, which the goals report of sign-off run 087 left at 271.14 GB/s against 280. Two attempts
@@ -74,40 +79,30 @@ Closed:
   random ports 256.63 GB/s;
 - mutants and coverage at both levels (sign-off's function checks): no tile mutant survives,
   and the top's three survivors are proved equivalent (`make mutant-proofs`);
-- the tile: SIGNOFF PASS (run 106, on the clean rebuild of run 105), setup +18.2 ps, hold
-  +7.8 ps, drop 0.216% of its 0.5%;
-- the top (runs 110 and 111): routed at +29.4 ps setup and +5.5 ps hold by the flow, overflow 0,
-  no router violation and no pin over its slew limit; at sign-off setup +30.4 ps at SS and hold
-  +6.3 ps at FF, port registers within 20.5 ps (SS), 18.3 ps (TT) and 16.9 ps (FF) of the mean
-  clock arrival (limit 45.45 ps), DRC and LVS clean, the half-duplicate goal met;
+- both levels: SIGNOFF PASS in one clean `make signoff` (runs 115 and 116), with the record
+  renewed (runs/signoff.csv);and again with `--release`
+  (runs 117 and 118, SIGNOFF PASS): release 1.0;
 - port registers within 5% of the period of the mean clock arrival at every corner, since each
   mesh unit has a clock root of its own aimed at that mean (runs/095-cluster-port-roots-and-grid.rst);
 - the top's grid hot spots of run 087 in the port strips and at the band's west end (doc/power.rst);
-- flat timing of both levels across the hierarchy on the netlists and parasitics of sign-off
-  runs 106 and 111 (own script): func setup +18.2 ps (+44.9 ps across a tile edge), func hold
-  +6.1 ps (+20.5), shift hold +4.0 ps (+18.3), shift setup +293.5 ps;
-- the clock report on the same runs: insertion 602.0 ps to the northeast tile (607.6 ps
-  largest, limit 650), skew across the tiles' registers 46.6 ps (limit 120), tile clock pins
-  within 16.6 ps;
-- CI on clean clones of commits de7a77f and df286a8 ("ci: every check passed", 46 and 32
-  minutes; the later commits change documents, run records and the flat-timing target).
+- flat timing of both levels across the hierarchy, the clock report, the IR table of every
+  copy and the scan flush of both routed netlists, on runs 115 and 116 (figures above);
+- the hand-off views of both levels from runs 115 and 116 (`make handoff`, 59 files in the clean build, every standalone constraint file read back to every
+  endpoint's slack).
 
 Open:
 
-- SIGNOFF PASS of the top in one run, and the clean `make signoff` from an empty build folder
-  (see above); runs/signoff.csv still holds the top's figures of run 087, since runs 107 and
-  111 were not fit to record, so a top sign-off without `--record` fails its record check until
-  a recording run renews them;
-- the ECO adds 7,779 hold buffers in run 110 (5,252 in run 084): fewer at the mesh inputs, more on
-  scan inputs, whose chains now hop between clock roots that part at the band's end buffers;
-- hot spots of the power document that remain (run 102, the same grid and placement): the
+- hot spots of the power document that remain (the same grid and placement since run 100): the
   southwest corner rows, the top's worst VSS point, where 88 input buffers of mesh port 0's
   response flit sit and the west straps no longer reach (over those rows they closed the
   routing); the band's west end on VDD; and ten delay buffers bunched in front of the band-0
-  north clock root. Spreading the heavy clock buffers beside the rails' stacks was not written;
-- the hand-off (`make handoff`) was built only from runs 085 and 087, and release 1.0 has not
-  been run (`signoff run --release` compares with the record, so it needs a run of its own
-  after the recording run).
+  north clock root. Spreading the heavy clock buffers beside the rails' stacks was not written.
+  Every drop is within its limit;
+- the ECO adds 7,779 hold buffers (5,252 in run 084): fewer at the mesh inputs, more on scan
+  inputs, whose chains now hop between clock roots that part at the band's end buffers;
+- sign-off's DRC deck runs on a sample of windows (36 of the tile's 169, 377 of the cluster's
+  1,881); the kit has no antenna rules and sign-off judges no signal integrity or
+  electromigration.
 
 ## Layout
 
