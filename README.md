@@ -87,6 +87,8 @@ Closed:
 - the top's grid hot spots of run 087 in the port strips and at the band's west end (doc/power.rst);
 - flat timing of both levels across the hierarchy, the clock report, the IR table of every
   copy and the scan flush of both routed netlists, on runs 115 and 116 (figures above);
+- CI on a clean clone of commit b6fc936 ("ci: every check passed", 34 minutes); the later
+  commits change run records and documents only;
 - the hand-off views of both levels from runs 115 and 116 (`make handoff`, 59 files in the clean build, every standalone constraint file read back to every
   endpoint's slack).
 
