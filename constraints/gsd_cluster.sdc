@@ -103,7 +103,10 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 # Both resets assert asynchronously and are released through reset synchronizers in their
 # own domains. They get a fifth of the period outside, like the scan data, and their paths
 # into registers are bounded like a crossing, without clock latency, and have no hold check.
-# In operation they reach only the synchronizers' clear pins. Their budget counts from the
+# In operation they reach only the synchronizers' clear pins. The assertion goes on through the
+# clear arcs, which the timer does not follow, into the core flops' synchronous resets and into
+# the register port's clk side, which only cfg_rst_n resets and which takes the core reset
+# through a two-flop synchronizer (u_reg_port/u_core_sync). Their budget counts from the
 # clock pins here, because the bound leaves the capture clock's latency out: counted from
 # the mean arrival at the registers, the 470 ps of the tree would come into the launch alone
 # and leave some 280 ps for the 600 um to tile 7. The shift mode times them as clocked
@@ -153,7 +156,7 @@ set_false_path -from [get_ports {rst_n cfg_rst_n}] -to [all_outputs]
 
 # Inside each tile the handshake outputs are ANDed with its rst_n, so the assertion also runs
 # from a tile's rst_n pin through its req_valid, rsp_credit and csr_rvalid into the top's queue,
-# credit and register port flops. Each of those flops is cleared synchronously within 3 cycles of
+# credit and register bus flops. Each of those flops is cleared synchronously within 3 cycles of
 # the assertion and held for the 272 cycles of the minimum reset, so what it takes at the
 # assertion is overwritten. The release through the same arcs is a clk path from the per-tile
 # synchronizers and stays timed.

@@ -1231,15 +1231,20 @@ bound ``REG_ACK_MAX`` = 8.
 
 The ``clk`` side of the handshake (request synchronizer, acknowledge and
 read-data register) is reset from ``cfg_rst_n``, so a core reset alone lets
-an access in progress finish. A tile gives no ``csr_rvalid`` while it is in
-reset. While the core is in reset, and until 2 cycles after the top's reset
-synchronizer releases, the ``clk`` side therefore answers itself, with the
-reset value for a read (the constant for ``ID``, 0 for every other address)
-and no effect for a write. The 2 cycles let every tile's own reset register,
-and the reset register of the cluster registers, release before a
-``csr_valid`` reaches them. The port does the same for an
-access during which the core reset asserts, and it answers the unmapped
-range 0x900 to 0xFFF with 0 at once.
+an access in progress finish. The core reset asserts asynchronously and
+several of the ``clk`` side's flops decide on it, so the ``clk`` side reads
+it only through a two-flop synchronizer of its own. All of them then see
+the fall at the same edge, 2 to 3 cycles after it. A tile gives no
+``csr_rvalid`` while it is in reset. While the synchronized core reset is
+low, which lasts until 2 cycles after the top's reset synchronizer
+releases, the ``clk`` side therefore answers itself, with the reset value
+for a read (the constant for ``ID`` at 0x000 to 0x003, 0 for every other
+address) and no effect for a write. The 2 cycles let every tile's own reset
+register, and the reset register of the cluster registers, release before a
+``csr_valid`` reaches them. An access during which the core reset asserts
+gets its register's answer if that comes first, and the reset value once the
+synchronized reset has fallen. The unmapped range 0x900 to 0xFFF is answered
+with 0 at once.
 
 Floorplan
 ---------

@@ -449,7 +449,7 @@ module gsd_cluster (
 
   // The register port sits at the southwest corner, up to 600 um from a tile, so the register bus is
   // registered once more on its way to each tile and back. The port waits for every answer, so the extra
-  // cycles change nothing at the ports. The returning valids fall with the core reset, like the tiles' own.
+  // cycles change nothing at the ports. The returning valids are cleared by the core reset.
   logic [TILES-1:0] csr_valid;
   logic             csr_write_q [TILES];
   logic [5:0]       csr_addr_q [TILES];
@@ -478,7 +478,7 @@ module gsd_cluster (
     end
   end
 
-  assign port_csr_rvalid = csr_rvalid_q & {TILES{core_rst_n}};
+  assign port_csr_rvalid = csr_rvalid_q;
   assign port_csr_rdata = csr_rdata_q;
 
   gsd_cluster_regs #(

@@ -124,20 +124,17 @@ module gsd_reg_port #(
     .out (req_sync)
   );
 
-  // The core counts as up two cycles after its reset releases, so that every tile's own reset flops have
-  // released before the first access reaches it.
-  logic [1:0] core_up_q;
-  logic       core_ready;
+  // The clk side is reset by cfg_rst_n alone and keeps running through a core reset, whose assertion is
+  // asynchronous. It reads the core reset only through this synchronizer, so that every flop that decides on
+  // it sees the fall at the same edge. The core counts as up two cycles after its reset releases, so that every
+  // tile's own reset flops have released before the first access reaches it.
+  logic core_ready;
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      core_up_q <= 2'b00;
-    end else begin
-      core_up_q <= {core_up_q[0], 1'b1};
-    end
-  end
-
-  assign core_ready = core_up_q[1] & core_rst_n;
+  gsd_sync2 u_core_sync (
+    .clk (clk),
+    .in  (core_rst_n),
+    .out (core_ready)
+  );
 
   // Address decode: 0x000 cluster, 0x100 to 0x8FF tiles, above unmapped
   logic [TILES:0] target;
@@ -150,7 +147,7 @@ module gsd_reg_port #(
     end
   end
 
-  assign reset_value = (addr_q == 12'h000 && !write_q) ? ID : 32'd0;
+  assign reset_value = (addr_q[11:2] == 10'h000 && !write_q) ? ID : 32'd0;
 
   // Access
   typedef enum logic [1:0] {

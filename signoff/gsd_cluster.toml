@@ -56,7 +56,7 @@ reason = "the clk side of the register port takes cfg_rst_n through a plain two-
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "each reset clears its reset synchronizers asynchronously and is released through them: u_core_reset, u_gate_reset and u_tile0_reset to u_tile7_reset on clk, u_cfg_reset on cfg_clk"
+reason = "each reset clears its reset synchronizers asynchronously and is released through them: u_core_reset, u_gate_reset and u_tile0_reset to u_tile7_reset on clk, u_cfg_reset on cfg_clk. The clk side of the register port, which only cfg_rst_n resets, reads the core reset through the two-flop synchronizer u_reg_port.u_core_sync alone, so that its flops see the assertion at one edge"
 
 [[crossing]]
 scheme = "other"
