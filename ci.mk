@@ -3,9 +3,9 @@
 CI := build/ci
 CI_JOBS := 8
 
-.PHONY: ci ci-selftest ci-function ci-flow ci-early ci-verify ci-floorplan
+.PHONY: ci ci-selftest ci-function ci-units ci-flow ci-early ci-verify ci-floorplan
 
-ci: ci-selftest ci-function ci-flow ci-early ci-verify ci-floorplan
+ci: ci-selftest ci-function ci-units ci-flow ci-early ci-verify ci-floorplan
 	@echo "ci: every check passed"
 
 # the project's own gates must reject a bad input
@@ -20,6 +20,11 @@ ci-function:
 	signoff run signoff/gsd_tile.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI)/gsd_tile-function
 	signoff run signoff/gsd_cluster.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI)/gsd_cluster-function
 	$(MAKE) mutant-proofs
+
+# the top's unit benches: crossbar, arbiter, register port (the core reset split across its
+# flops included) and the cluster's request path
+ci-units:
+	UNIT_OUT=$(CI)/unit-top tb/unit/top/run.sh
 
 # both levels at full size through detailed routing, ECO and GDS, held to zero misses less
 # signoff/pending at the tile's end and at the top's placement and end

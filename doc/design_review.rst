@@ -140,7 +140,8 @@ Findings
      - The ``clk`` side of the handshake resets from ``cfg_rst_n``; reads
        during a core reset give reset values, writes are dropped.
      - ``reset_core`` (core reset in each ``cfg_clk`` cycle of a register
-       write and of a read)
+       write and of a read); the unit bench ``regsplit`` (the core reset's
+       fall taken at different edges by the port's ``clk``-side flops)
    * - R14
      - A ready flop that resets a few edges after ``rst_n`` falls can still
        accept a transfer.

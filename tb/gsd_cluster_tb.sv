@@ -2448,6 +2448,8 @@ module gsd_cluster_tb;
     reg_expect(REG_SCRATCH, 32'h0, "SCRATCH during the core reset");
     reg_write_word(REG_SCRATCH, 32'hDEAD_0001);
     reg_expect(REG_ID, ID_VALUE, "ID during the core reset");
+    for (int offset = 1; offset < 4; offset++)
+      reg_expect(REG_ID + 12'(offset), ID_VALUE, "ID at an unaligned address during the core reset");
     if (rst_n !== 1'b0) note("register accesses outlasted the core reset");
     core_reset_rise();
     fork

@@ -1,7 +1,7 @@
 #!/bin/sh
-# Top unit testbenches: tb/unit/top/run.sh [xbar req regport cluster]; FOURSTATE=1 runs them in the four-state simulator (tools/fourstate.sh)
+# Top unit testbenches: tb/unit/top/run.sh [xbar req regport regsplit cluster]; FOURSTATE=1 runs them in the four-state simulator (tools/fourstate.sh)
 cd "$(dirname "$0")/../../.." || exit 1
-benches=${*:-"xbar req regport cluster"}
+benches=${*:-"xbar req regport regsplit cluster"}
 out=${UNIT_OUT:-build/top/unit}
 mkdir -p "$out"
 failed=0

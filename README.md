@@ -128,7 +128,7 @@ that ends in SIGNOFF PASS at every level is signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: sign-off's function checks, mutants and coverage, both levels to GDS, early sign-off of the placed levels, equivalence of the routed netlists, the X check, scan flush and the floorplan check (`.ci/run` calls it) |
+| `make ci` | the landing checks: sign-off's function checks, mutants and coverage, the top's unit benches, both levels to GDS, early sign-off of the placed levels, equivalence of the routed netlists, the X check, scan flush and the floorplan check (`.ci/run` calls it) |
 | `make bench` | every testbench run in the four-state simulator |
 | `make mutant-proofs` | proofs that the mutants which survive sign-off's mutant check at the top are equivalent, and three neighbouring cases that must fail (CI runs it) |
 | `make model` | the protocol models (outside CI, needs the Debian package `rumur`) |
