@@ -174,7 +174,8 @@ model keeps all of them.
      - meaning
    * - response on its request's port
      - a request flit names the port it leaves by (bits [73:72]), and the
-       response comes back on that port
+       response comes back on that port. A response on another port is
+       still delivered to its tile; only the rate needs the request's port
    * - exactly-once delivery
      - each request gets exactly one response, with its tag unchanged. The
        mesh must never duplicate a response: a coalescer entry is freed
@@ -189,7 +190,7 @@ model keeps all of them.
        locked workload rate needs every response within L ≤ 19 cycles. The
        half-duplicate goal also depends on the spread: it holds for round
        trips spread no wider than evenly over 6 to 11 cycles, or fixed at
-       18 cycles or less (specification, section Tracker round trip)
+       16 cycles or less (specification, section Tracker round trip)
    * - worst in-flight time
      - ``T_MESH_MAX`` = 256 cycles from a request leaving the cluster to its
        response reaching the router port, under any congestion

@@ -13,7 +13,8 @@ Every core-side and mesh port is synchronous to ``clk`` and is sampled at the
 rising edge. A *cycle* is one ``clk`` period (909 ps) unless ``cfg_clk`` is
 named. A valid/ready transfer takes place in the cycle in which valid and
 ready are both high at the rising edge that ends it, and we call that cycle
-the *acceptance cycle*. Cycle numbers such as "cycle c + 4" count rising edges
+the *acceptance cycle*. A valid may fall, and its data change, before the
+transfer. Cycle numbers such as "cycle c + 4" count rising edges
 of ``clk`` after the acceptance cycle c. Data outputs are undefined while
 their valid is low, and the testbench must not check them then, unless the
 port's table below gives their value. Inputs are ignored while the logic
@@ -109,7 +110,8 @@ the test ports are at the southwest corner.
      - in
      - 1
      -
-     - register port clock, 10 ns, asynchronous to ``clk``, runs during reset
+     - register port clock, 10 ns, asynchronous to ``clk``, runs during
+       reset; may stop while ``reg_req`` and ``reg_ack`` are low
    * - ``rst_n``
      - in
      - 1
@@ -453,7 +455,9 @@ preload slots before a run and to read the sums after it.
   cycle. There is no backpressure on read data.
 * Accesses take effect in acceptance order, so a read accepted after a write
   to the same word returns the written data. The port accepts one access a
-  cycle while the core keeps ``coreT_spm_valid`` high.
+  cycle while the core keeps ``coreT_spm_valid`` high. After an acceptance
+  that follows a cycle with ``coreT_spm_valid`` low, the port can be closed
+  for one cycle.
 * Words are stored as given. The tile does not flush or canonicalize a value
   until an add reads it.
 
@@ -550,16 +554,19 @@ credit is lost or created by a reset.
 
 At full rate each channel carries one flit a cycle, so each loop (flit out,
 credit back, credit usable) must take no more cycles than its initial count.
-The specification, section Credits, gives each loop's length. A sender that
-receives a credit pulse while its counter is already at the initial count
-ignores it. For the mesh request channels the cluster records this in
-``STATUS``. A response flit that arrives at a full receive buffer is dropped
+The specification, section Credits, gives each loop's length. On a mesh
+request channel the cluster ignores a credit pulse that arrives while its
+counter is already at the initial count, and records it in ``STATUS``.
+Between the top and a tile such an extra credit pulse is forbidden. A
+response flit that arrives at a full receive buffer is dropped
 and recorded in ``STATUS``. Neither can happen with a router that keeps the
 rules above.
 
-The mesh must answer each request exactly once, on the port that the request
-left by (flit bits [73:72]), with the request's tag, and in any order. The
-integration notes state these assumptions and the round-trip bound.
+The mesh must answer each request exactly once, with the request's tag and in
+any order, on the port that the request left by (flit bits [73:72]). A
+response on another port is still delivered to its tile; only the rate needs
+the request's port. The integration notes state these assumptions and the
+round-trip bound.
 
 Meeting of requests on one address or resource
 ----------------------------------------------
@@ -609,11 +616,13 @@ Meeting of requests on one address or resource
      - The index is added in the new format. Every add uses the format held
        in ``CTRL`` when the add takes place, and a write is applied only to
        an empty tile.
-   * - a ``TABLE_BASE`` write while requests are being made
-     - Allowed. Each request uses the value held when its miss is decoded,
-       so which requests see the new value is free. The two halves are
-       separate writes, and the testbench changes them only while the tile
-       is empty.
+   * - a ``TABLE_BASE`` or ``CLUSTER_ID`` write while requests are being
+       made
+     - Allowed. A request uses the ``TABLE_BASE`` held when its miss is
+       decoded and the ``CLUSTER_ID`` held when its flit is formed, so which
+       requests see the new value is free. The two halves of
+       ``TABLE_BASE`` are separate writes, and the testbench changes them
+       only while the tile is empty.
    * - a response whose tag names an entry that is not waiting (stale or
        repeated)
      - Dropped in the tile. The scratchpad and the tracker are unchanged, the
@@ -963,7 +972,7 @@ by such a flop need no reset (the specification, section Resets).
      - in
      - 1
      - from the top's per-tile reset flop, asserted asynchronously, released
-       synchronously
+       synchronously, low at least ``RST_N_MIN`` cycles
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -1010,7 +1019,9 @@ by such a flop need no reset (the specification, section Resets).
    * - ``csr_valid``
      - in
      - 1
-     - one-cycle register request from the top
+     - one-cycle register request from the top. A write takes effect, and
+       a ``CTRL`` write is judged against an empty tile, in the cycle after
+       ``csr_valid``.
    * - ``csr_write``
      - in
      - 1
@@ -1035,5 +1046,7 @@ by such a flop need no reset (the specification, section Resets).
      - read data, valid with ``csr_rvalid`` after a read
 
 The top sends a new register request to a tile only after the answer to the
-previous one. While the tile is in reset ``csr_rvalid`` stays low, and the top
-answers the register port itself with the reset value.
+previous one. The tile takes ``csr_valid`` from the 3rd cycle after its
+``rst_n`` rises, and the top sends none earlier. While the tile is in reset
+``csr_rvalid`` stays low, and the top answers the register port itself with
+the reset value.

@@ -87,7 +87,7 @@ Known limits
 ------------
 
 - Round trip. The full rate needs every response within 19 cycles of its request, and the
-  half-duplicate goal needs round trips no wider than 6 to 11 cycles or fixed at 18 at most
+  half-duplicate goal needs round trips no wider than 6 to 11 cycles or fixed at 16 at most
   (specification, section Tracker round trip). A longer round trip lowers the rate as
   281.6 × 32 / (12 + L) GB/s.
 - Mesh. The mesh must deliver each response exactly once; a repeated response is taken as

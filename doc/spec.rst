@@ -164,6 +164,45 @@ drain are left out. It must be at least 1,000 cycles long, and the workload
 run's 2,560 indices a tile give about 2,050. The testbench prints the
 window's start and end with the figure.
 
+A figure is one run at one seed. The seed draws the rows, the slots and the
+round trips of the testbench's mesh, so single runs spread around a mean.
+Sign-off makes each rate run once, at its own seed (1 for the workload, 2
+for half duplicates, 3 for random ports). Run 119 made each of them at
+seeds 1 to 100 on the RTL of commit 2f17025 (``scripts/throughput_seeds.py``).
+
+.. list-table:: Rate runs over seeds 1 to 100, run 119 (GB/s)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - run
+     - mean
+     - lowest
+     - highest
+     - runs below 280
+   * - workload
+     - 281.45
+     - 281.35
+     - 281.56
+     - 0
+   * - half duplicate
+     - 280.52
+     - 278.49
+     - 281.16
+     - 12
+   * - random-port stress
+     - 257.71
+     - 251.84
+     - 263.92
+     - all
+
+The half-duplicate goal and the random-port expectation are judged on the
+mean of these 100 seeds. Single runs lie within 0.05% of the mean in the
+workload run, 0.7% at half duplicates and 2.4% with random ports. So the
+half-duplicate goal is met by the mean and by sign-off's run, while 12 of
+the 100 single runs lie below 280 GB/s, the lowest by 0.5%. The testbench's
+window for one random-port run (253 to 261 GB/s) holds the mean, and 7 of
+the 100 single runs lie outside it.
+
 The half-duplicate goal
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -246,7 +285,8 @@ against 0.78% for tile 0). The testbench measures 280.91 GB/s.
      - 280.91
      - 256.63
 
-The half-duplicate run now passes its goal by 0.3%. It has no margin for a
+The half-duplicate run now passes its goal by 0.3% at sign-off's seed and
+by 0.2% in the mean of 100 seeds (section Throughput). It has no margin for a
 slower mesh, though, because the model gives 279.7 GB/s when the
 testbench's mesh spreads its round trips one cycle wider (section Tracker
 round trip).
@@ -630,7 +670,11 @@ still gives 280.1 GB/s up to 20, because few of its responses take the full
 
 The half-duplicate run is the tighter one, because its mesh is busy in
 every cycle and responses queue, and it depends on the spread as well as on
-the slowest response. A fixed round trip keeps the goal up to 18 cycles.
+the slowest response. In the model a fixed round trip keeps the goal up to
+18 cycles. The RTL keeps it up to 16 (run 119, the half-duplicate run at
+seeds 1 to 16 with ``+round_trip``): a mean of 281.24 GB/s at 12 cycles,
+280.62 at 16 (lowest run 280.53), 280.00 at 17 with half the runs below 280,
+279.39 at 18 and 276.13 at 19.
 With the testbench's mesh, spread evenly over 6 to 11 cycles, it gives
 280.3 GB/s, but one cycle more of spread (6 to 12) falls below the goal,
 and so do wider spreads with the same slowest response of 11 cycles (279.3
@@ -642,7 +686,7 @@ The integration notes give the chip both conditions. For the locked workload
 goal every response must return within 19 cycles. For the half-duplicate
 goal the round trips must be spread no more widely than by the testbench's
 mesh (evenly over 6 to 11 cycles), the one spread at which that goal was
-measured, or else be fixed at 18 cycles or less.
+measured, or else be fixed at 16 cycles or less.
 
 Above these bounds, with a fixed L, a tile runs at 32 / (12 + L) indices a
 cycle, and the cluster gives 281.6 × 32 / (12 + L) GB/s. The cycle model

@@ -1623,12 +1623,25 @@ module gsd_cluster_tb;
   localparam real RANDOM_PORT_LOWEST_GBPS = 253.0;
   localparam real RANDOM_PORT_HIGHEST_GBPS = 261.0;
 
+  // +round_trip=L fixes the mesh round trip of the two rate runs at L cycles, to measure how far
+  // the half-duplicate goal holds (scripts/throughput_seeds.py)
+  int round_trip = 0;
+
+  task automatic set_rate_latency();
+    if (round_trip > 0) begin
+      set_latency('1, round_trip, 0);
+      $display("NOTE fixed round trip of %0d cycles", round_trip);
+    end else begin
+      set_latency('1, 6, 5);
+    end
+  endtask
+
   task automatic test_half_duplicate();
     real gbps;
     longint stream_cycles;
     power_up();
     setup_cluster('0, 1'b0);
-    set_latency('1, 6, 5);
+    set_rate_latency();
     rate_run("half_duplicate_gbps", 2, 1280, KIND_RANDOM, gbps, stream_cycles);
     $display("NOTE half-duplicate figure %0.2f GB/s against an expected %0.1f", gbps, HALF_DUPLICATE_EXPECTED_GBPS);
     if (gbps < HALF_DUPLICATE_LOWEST_GBPS || gbps > HALF_DUPLICATE_HIGHEST_GBPS)
@@ -1651,7 +1664,7 @@ module gsd_cluster_tb;
     longint stream_cycles;
     power_up();
     setup_cluster('0, 1'b0);
-    set_latency('1, 6, 5);
+    set_rate_latency();
     random_port_mode = 1'b1;
     rate_run("random_port_gbps", 2, 1280, KIND_RANDOM, gbps, stream_cycles);
     $display("NOTE random-port figure %0.2f GB/s against an expected %0.1f", gbps, RANDOM_PORT_EXPECTED_GBPS);
@@ -2862,6 +2875,7 @@ module gsd_cluster_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("trace=%d", trace_from));
     void'($value$plusargs("trace_tile=%d", trace_tile));
+    void'($value$plusargs("round_trip=%d", round_trip));
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
     clk_high_ns = real'(longint'(period_ns * 500.0)) / 1000.0;
     clk_low_ns = real'(longint'(period_ns * 1000.0)) / 1000.0 - clk_high_ns;
