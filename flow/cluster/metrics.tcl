@@ -11,10 +11,23 @@ proc time_ps {value} {
   return [format %.1f $value]
 }
 
+# The layout tool lists an input that has an input delay and reaches nothing as an unconstrained
+# endpoint, though no path ends there (reg_addr[1:0], which the register port ignores), so such
+# inputs are not counted
 proc count_unconstrained_endpoints {} {
-  with_output_to_variable log { check_setup -unconstrained_endpoints }
+  with_output_to_variable log { check_setup -verbose -unconstrained_endpoints }
   set count 0
   regexp {There are (\d+) unconstrained endpoints} $log -> count
+  foreach line [split $log "\n"] {
+    if {![regexp {^  (\S+)$} $line -> name]} {
+      continue
+    }
+    set port [get_ports -quiet $name]
+    if {$port ne "" && [get_property $port direction] eq "input"
+        && [llength [get_pins -quiet -of_objects [get_nets -of_objects $port]]] == 0} {
+      incr count -1
+    }
+  }
   return $count
 }
 
