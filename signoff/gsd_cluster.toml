@@ -34,6 +34,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan"
 
+# Registers are word-aligned, and the port decodes reg_addr[11:2] alone
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "bits 1 and 0 of the register byte address are ignored (the interface, section Ports of gsd_cluster), so every register is read and written at any of its four byte addresses"
+
 # Register port handshake
 [[crossing]]
 scheme = "synchroniser"
