@@ -13,19 +13,19 @@ gsd_cluster,bench_random_port_gbps_window_start_ns,1770.7
 gsd_cluster,bench_throughput_gbps,281.42
 gsd_cluster,bench_throughput_gbps_window_end_ns,3600.5
 gsd_cluster,bench_throughput_gbps_window_start_ns,1739.8
-gsd_cluster,cell_area_um2,12208.4
+gsd_cluster,cell_area_um2,12462.3
 gsd_cluster,core_area_um2,184167
 gsd_cluster,die_area_um2,185179
 gsd_cluster,excepted_endpoints,761
 gsd_cluster,exceptions,14
-gsd_cluster,hold_slack_ns,0.006287
+gsd_cluster,hold_slack_ns,0.007688
 gsd_cluster,max_delays_ns,0.909
 gsd_cluster,period_ns,0.909
-gsd_cluster,power_mw,277.115
-gsd_cluster,setup_slack_ns,0.030423
-gsd_cluster,synth_cells,40585
-gsd_cluster,timed_endpoints,76410
-gsd_cluster,wire_length_um,1.56442e+06
+gsd_cluster,power_mw,277.815
+gsd_cluster,setup_slack_ns,0.011865
+gsd_cluster,synth_cells,40562
+gsd_cluster,timed_endpoints,76402
+gsd_cluster,wire_length_um,1.54443e+06
 gsd_tile,bench_cycles,2593
 gsd_tile,bench_half_duplicate_gbps,280.91
 gsd_tile,bench_half_duplicate_gbps_window_end_ns,3603.3
