@@ -19,7 +19,10 @@ sign-off run 087 missed the half-duplicate goal (section Throughput), and
 they touch only the tile's RTL. Commit b5c1db6 is another. It takes one
 cycle out of the RMW unit, because the RTL wrote a response into the
 scratchpad 13 cycles after the mesh pin, one more than the requirements
-allow (section Pipeline).
+allow (section Pipeline). Commit 2f17025 changes only the
+top's register port, which read the asynchronous core reset as data in
+several flops at once and ignored no address bits in a read's reset value
+(section Register port).
 
 What is seen at the ports and registers, with every format, credit count and
 ordering rule, is defined in the interface document. This document explains
@@ -27,7 +30,7 @@ how the design meets it and derives the main sizes and margins. Cell counts
 are those of the first synthesis unless a commit is named. The floorplan
 figures are those of the placed tile and the top (runs 004, 012, 013 and
 049). Every layout and sign-off figure in this document comes from runs made
-before commits 5933b16, 0caa0b1 and b5c1db6.
+before commits 5933b16, 0caa0b1, b5c1db6 and 2f17025.
 
 Function and data flow
 ----------------------
