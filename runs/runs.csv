@@ -117,3 +117,14 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 116,2026-12-25,cluster,signoff,30.4,,6.3,,0,12208.4,70.8,whole sign-off of the run 114 top with --record in make signoff: SIGNOFF PASS (30 checks; levels on run 115); 277.11 mW; drop VDD 1.07% VSS 1.44%; port skew 20.5 ps at SS (runs/114-release.rst)
 117,2026-12-26,tile,signoff,18.2,,7.8,,0,11217.2,68.9,release run of the run 114 tile (--release on commit df8a63e): SIGNOFF PASS (28 checks; record compared and met) (runs/114-release.rst)
 118,2026-12-26,cluster,signoff,30.4,,6.3,,0,12208.4,70.8,release run of the run 114 top (--release on commit df8a63e): SIGNOFF PASS (31 checks; levels on run 115; record compared and met): release 1.0 (runs/114-release.rst)
+119,2026-12-26,cluster,bench,,,,,,,,"rate runs over seeds 1 to 100 on the RTL of commit 2f17025: workload mean 281.45 GB/s, half duplicate mean 280.52 (278.49 to 281.16, 12 below 280), random port mean 257.71 (251.84 to 263.92); fixed round trip keeps the goal up to 16 cycles (runs/119-register-port-core-reset.rst)"
+120,2026-12-26,both,final,11.6,0.0,7.8,0,0,12462.3,72.3,"rebuild on commit 2f17025 (register port's core-reset view): tile equals run 114; the top's flow gate failed on 2 unconstrained endpoints, reg_addr[1:0], which reach nothing (runs/119-register-port-core-reset.rst)"
+121,2026-12-26,tile,signoff,18.2,,7.8,,0,11217.2,68.9,whole sign-off of the run 120 tile with --record: SIGNOFF PASS (27 checks); figures equal run 115 (runs/119-register-port-core-reset.rst)
+122,2026-12-26,cluster,signoff,,,,,,,,"sign-off's electrical, constrained and sdc checks of the run 120 top: electrical passed; the other two had not ended after 45 minutes when the machine was replaced (runs/119-register-port-core-reset.rst)"
+123,2026-12-26,cluster,final,,,,,,,,top rebuilt on commit 53b0f98 (flow gate leaves out inputs that reach nothing): lost with the machine during its ECO (runs/119-register-port-core-reset.rst)
+124,2026-12-26,both,final,11.6,0.0,7.8,0,0,12462.3,72.3,clean make signoff of commit 53b0f98 from an empty build: tile equals run 114; top equals run 120; the flow gate passed on both (runs/119-register-port-core-reset.rst)
+125,2026-12-26,tile,signoff,18.2,,7.8,,0,11217.2,68.9,whole sign-off of the run 124 tile with --record in make signoff: SIGNOFF PASS (27 checks); figures equal run 115 (runs/119-register-port-core-reset.rst)
+126,2026-12-26,cluster,signoff,11.9,,7.7,,0,12462.3,72.3,"whole sign-off of the run 124 top with --record in make signoff: SIGNOFF FAIL on structure alone (unread reg_addr[0] and reg_addr[1] not listed); 29 checks pass; 277.81 mW; its figures are the record (runs/119-register-port-core-reset.rst)"
+127,2026-12-26,cluster,signoff,,,,,,,,structure check alone of the run 124 top after commit 09ee70e lists reg_addr[1:0] as unread inputs: PASS (7 of 7 items) (runs/119-register-port-core-reset.rst)
+128,2026-12-26,cluster,signoff,11.9,,7.7,,0,12462.3,72.3,"release run of the run 124 top (--release on commit e9f8508): SIGNOFF PASS (31 checks; record compared and met); levels on run 125 (runs/119-register-port-core-reset.rst)"
+129,2026-12-26,tile,signoff,18.2,,7.8,,0,11217.2,68.9,"release run of the run 124 tile (--release on commit e9f8508): SIGNOFF PASS (28 checks; record compared and met) (runs/119-register-port-core-reset.rst)"
