@@ -99,7 +99,7 @@ at the top's registers below is the one that the port budgets count from.
 ``cfg_clk`` (10 ns) is asynchronous to ``clk`` and needs no phase relation to
 it. Both clocks must run during reset. In scan shift both run at 10 ns.
 
-.. list-table:: Clock arrival at the registers (sign-off run 116 of release 1.0, the largest insertion and the skew by the project's clock report on runs 115 and 116)
+.. list-table:: Clock arrival at the registers (sign-off run 128 of release 1.1, the largest insertion and the skew by the project's clock report on runs 125 and 128)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -108,25 +108,25 @@ it. Both clocks must run during reset. In scan shift both run at 10 ns.
      - TT
      - FF
    * - ``clk``, mean arrival at the top's registers
-     - 581.9 ps
-     - 472.0 ps
-     - 414.3 ps
+     - 572.5 ps
+     - 464.5 ps
+     - 407.7 ps
    * - ``clk``, largest insertion to a register
-     - 607.6 ps
+     - 603.1 ps
      -
      -
    * - ``clk``, insertion to the northeast tile's registers (largest)
-     - 602.0 ps
+     - 599.1 ps
      -
      -
    * - ``clk``, skew across the tiles' registers
-     - 46.6 ps
+     - 54.7 ps
      -
      -
    * - ``cfg_clk``, mean arrival at the top's registers
-     - 177.8 ps
-     - 139.4 ps
-     - 118.8 ps
+     - 232.4 ps
+     - 192.0 ps
+     - 170.6 ps
 
 The Liberty views give the insertion of each clock at each corner as its
 minimum and maximum clock tree path, from which the chip's tree builder can
@@ -221,7 +221,11 @@ The register port is a four-phase req/ack handshake on ``cfg_clk`` with a
 12-bit byte address. The requester keeps ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` stable while ``reg_req`` is high, waits for ``reg_ack`` to
 fall before the next request, and holds ``reg_req`` low while ``cfg_rst_n``
-is low. An access takes about 5 and at most 8 ``cfg_clk`` cycles each way.
+is low. An access takes about 5 and at most 8 ``cfg_clk`` cycles each way,
+also when a core reset asserts or releases during it. During a core reset a
+read returns the register's reset value and a write is dropped.
+``reg_addr[1:0]`` are ignored and drive no logic, so the timing views show
+no path from them.
 
 Power
 -----
@@ -237,7 +241,7 @@ bumps). Each bump has a 16 µm pad that lands on the cluster's M9 straps of
 its own net under the pad, and the chip's bump grid must match these
 places.
 
-.. list-table:: Power and static drop at the power-virus load (sign-off runs 115 and 116 of release 1.0, TT; the last row by the project's IR table on those runs)
+.. list-table:: Power and static drop at the power-virus load (sign-off runs 125 and 128 of release 1.1, TT; the last row by the project's IR table on those runs)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -250,23 +254,24 @@ places.
      - 0.213%
      - 0.216%
    * - top's own cells, from the bumps (limit 1.9%)
-     - 37.95 mW
-     - 1.069%
-     - 1.435%
+     - 38.66 mW
+     - 0.916%
+     - 0.922%
    * - cluster, eight tiles and the top
-     - 277.11 mW
-     - 1.069%
-     - 1.435%
+     - 277.81 mW
+     - 0.916%
+     - 0.922%
    * - cluster at 1.25 times the load (limit 3%)
      -
-     - 1.337%
-     - 1.794%
+     - 1.209%
+     - 1.161%
 
-The cluster's worst point at either load is in the top's own cells: the
-band's west end on VDD and the southwest corner rows on VSS. A tile copy's
-worst cell, its supply pins' drop in the top's analysis plus its own drop,
-is at most 1.208% on VDD (``u_tile1``) and 1.158% on VSS (``u_tile2``) at
-1.25 times; the power document has every copy.
+At the virus load the cluster's worst point is in the top's own cells: the
+band's west end on VDD and the clock trunk's east branch buffer in the band
+on VSS. At 1.25 times the worst is a tile copy's cell, its supply pins' drop
+in the top's analysis plus its own drop: 1.209% on VDD (``u_tile1``) and
+1.161% on VSS (``u_tile2``), against 1.146% and 1.152% for the top's own
+cells. The power document has every copy.
 
 Drop is measured from the bumps as ideal feed points. The limits give the
 whole 3% at 1.25 times the virus power to the cluster, 0.5% to a tile and
@@ -274,7 +279,7 @@ whole 3% at 1.25 times the virus power to the cluster, 0.5% to a tile and
 The drop in the package, the bumps and the chip's supply to them therefore
 comes on top of the cluster's 3%, and it is the chip's to budget. Where the
 chip counts 3% from its own supply to the cluster's cells, its grid can take
-only what the cluster leaves unused: 1.66% on VDD and 1.20% on VSS at 1.25
+only what the cluster leaves unused: 1.79% on VDD and 1.84% on VSS at 1.25
 times the virus power. The IR maps of the hand-off show where the drop
 lies.
 
@@ -293,9 +298,9 @@ Hand-off views
 
 ``make handoff`` writes every view of both levels into ``build/handoff``
 from the final layouts and the sign-off runs, which it reads and never
-rebuilds (``make signoff`` comes first). The views of release 1.0 come from
-runs 115 and 116 in the clean build of run 114: 59 files, written in 29
-minutes (runs/114-release.rst). ``HANDOFF_RUN`` and
+rebuilds (``make signoff`` comes first). The views of release 1.1 come from
+runs 128 and 125 in the clean build of run 124: 59 files, written in 31 minutes
+(runs/119-register-port-core-reset.rst). ``HANDOFF_RUN`` and
 ``HANDOFF_TILE_RUN`` name the sign-off runs of the cluster and the tile, and
 ``MANIFEST.txt`` lists every file with its size, its SHA-256 digest and the
 stage and run that made it. The manifest is not written, and the make fails,
@@ -362,11 +367,12 @@ stands for the tiles by their own models.
 Sign-off
 --------
 
-Release 1.0 (doc/release.rst) is the layouts of one clean rebuild: the tile
-of run 114 and the top of run 114, equal to runs 105 and 110. Both were
-signed off by one ``make signoff`` from an empty build folder (runs 115 and
-116) and again with ``--release`` (runs 117 and 118); the hand-off views come
-from runs 115 and 116 (runs/114-release.rst).
+Release 1.1 (doc/release.rst) is the layouts of one clean rebuild (run
+124): the tile, equal to that of release 1.0, and the top laid out again for
+its register port. The tile was signed off by the ``make signoff`` of that
+rebuild (run 125) and both levels with ``--release`` (runs 128 and 129). The
+hand-off views come from runs 128 and 125
+(runs/119-register-port-core-reset.rst).
 
 .. list-table::
    :header-rows: 1
@@ -375,21 +381,21 @@ from runs 115 and 116 (runs/114-release.rst).
    * - item
      - state
    * - tile
-     - SIGNOFF PASS (run 115, and run 117 with ``--release``): setup
+     - SIGNOFF PASS (run 125, and run 129 with ``--release``): setup
        +18.2 ps at SS and hold +7.8 ps at FF in both modes, clocks and port
        skew, electrical rules, static drop 0.216%, DRC and LVS
    * - cluster
-     - SIGNOFF PASS (run 116, and run 118 with ``--release``): setup
-       +30.4 ps at SS and hold +6.3 ps at FF in both modes, port registers
-       within 20.5 ps (SS), 18.3 ps (TT) and 16.9 ps (FF) of the mean clock
-       arrival, no pin over its slew limit, static drop 1.435%, DRC and LVS,
+     - SIGNOFF PASS (run 128 with ``--release``): setup
+       +11.9 ps at SS and hold +7.7 ps at FF in both modes, port registers
+       within 21.2 ps (SS), 17.9 ps (TT) and 17.5 ps (FF) of the mean clock
+       arrival, no pin over its slew limit, static drop 0.922%, DRC and LVS,
        the timing audits, the levels check against the tile's run and the
        goals (half duplicates 280.91 GB/s)
    * - both levels flat
      - setup at SS and hold at FF met in both modes, by the project's own
-       flat timing script on the netlists and parasitics of runs 115 and
-       116: func setup +18.2 ps (+44.9 ps across a tile edge), func hold
-       +6.1 ps (+20.5 ps), shift hold +4.0 ps (+18.3 ps)
+       flat timing script on the netlists and parasitics of runs 125 and
+       128: func setup +11.9 ps (+38.5 ps across a tile edge), func hold
+       +7.8 ps (+21.4 ps), shift hold +6.9 ps (+19.0 ps)
    * - sampled
      - sign-off's DRC deck runs on a sample of windows of 10 µm: 36 of the
        tile's 169 and 377 of the cluster's 1,881. Markers of the rules that

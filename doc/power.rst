@@ -7,20 +7,18 @@ it down through M7 to the cells of the band and the port strips and to the
 M6 supply pins of the eight tile copies. Each tile carries it from those pins
 to its rails on its own grid. The drops of the two levels add, so the
 specification (section Power grid and IR drop) shares the limit between
-them. This page describes both grids, how we measure each copy's drop, the
-figures of sign-off run 098 (tile) and run 102 (the top's layout group, on
-the run 100 layout), and the hot spots at the power-virus load: those of run
-087, which the present top grid was built to clear, and those that remain.
-The present top (run 110) differs from the run 100 layout only in the ECO's
-slew and hold buffers; sign-off's drop on it with the tiles' power (run 113,
-with the tile's run 112) is the same as run 102's: VDD 1.07% (7.49 mV) and
-VSS 1.44% (10.0 mV) at the same two places, and every copy within 1.21% at
-1.25 times the virus power. Release 1.0 is that layout, rebuilt from an
-empty build folder (run 114), and its sign-off runs 115 (tile) and 116 (top)
-gave the same drops again: the tile 0.213% on VDD and 0.216% on VSS, the top
-1.069% and 1.435%, and the same per-copy table and hot spots at 1.25 times
-(the project's IR script on runs 115 and 116). The top's maps below are
-those of run 116.
+them. This page describes both grids, how we measure each copy's drop, and
+the hot spots at the power-virus load: those of run 087, which the present
+top grid was built to clear, those of run 102 on the layout of release 1.0,
+and those of release 1.1.
+
+Release 1.1 keeps both grids and the tile, and its top has a new placement
+and clock tree, laid out again for the register port (run 124). Its sign-off
+runs 125 (tile) and 128 (top) give the tile 0.213% on VDD and 0.216% on VSS
+and the top 0.916% (6.41 mV) and 0.922% (6.45 mV), against 1.069% and
+1.435% in release 1.0. At 1.25 times the virus power every copy lies within
+1.209% (the project's IR script on runs 125 and 128). The per-copy table and
+the top's maps below are those of runs 125 and 128.
 
 Tile grid
 ---------
@@ -212,7 +210,7 @@ at that copy's power.
 
 The top's own cells see only the top's drop.
 
-.. list-table:: Drop of each copy, sign-off runs 098 (tile) and 102 (top)
+.. list-table:: Drop of each copy, sign-off runs 125 (tile) and 128 (top)
    :header-rows: 1
    :widths: 16 12 12 14 12 12 14
 
@@ -224,75 +222,75 @@ The top's own cells see only the top's drop.
      - VSS own, 1× (mV)
      - VSS sum at 1.25× (% of 0.7 V)
    * - ``u_tile0``
-     - 4.85
+     - 4.84
      - 1.49
-     - 1.132
-     - 2.52
+     - 1.131
+     - 2.51
      - 1.51
-     - 0.721
+     - 0.719
    * - ``u_tile1``
-     - 5.27
+     - 5.28
      - 1.49
-     - 1.208
-     - 4.83
+     - 1.209
+     - 4.84
      - 1.51
-     - 1.133
+     - 1.134
    * - ``u_tile2``
-     - 4.87
+     - 4.89
      - 1.49
-     - 1.137
-     - 4.97
+     - 1.139
+     - 4.99
      - 1.51
-     - 1.158
+     - 1.161
    * - ``u_tile3``
      - 4.13
      - 1.49
      - 1.004
      - 3.71
      - 1.51
-     - 0.934
+     - 0.933
    * - ``u_tile4``
      - 4.79
      - 1.49
-     - 1.122
-     - 2.54
+     - 1.121
+     - 2.53
      - 1.51
      - 0.723
    * - ``u_tile5``
-     - 5.22
+     - 5.21
      - 1.49
-     - 1.199
+     - 1.198
      - 4.77
      - 1.51
-     - 1.123
+     - 1.122
    * - ``u_tile6``
-     - 4.88
+     - 4.90
      - 1.49
-     - 1.139
-     - 4.91
+     - 1.142
+     - 4.94
      - 1.51
-     - 1.148
+     - 1.152
    * - ``u_tile7``
      - 3.96
      - 1.49
-     - 0.973
-     - 3.71
+     - 0.974
+     - 3.72
      - 1.51
-     - 0.933
+     - 0.934
    * - top's own cells
-     - 7.49
+     - 6.41
      - none
-     - 1.337
-     - 10.05
+     - 1.146
+     - 6.45
      - none
-     - 1.794
+     - 1.152
 
-Every copy and the top meet the 3% on both rails. The worst figure is the
-top's own VSS at 1.794%, in the southwest corner rows (hot spot VSS 1 of run
-102 below), and the worst copy is ``u_tile1`` on VDD at 1.208%. In run 087
-they were the top's VDD at 1.909% and ``u_tile1`` and ``u_tile5`` on VDD at
-1.443%. Each level also stays within its own share at 1.25 times: the tile
-at 0.27% against 0.625%, the top at 1.794% against 2.375%. The script fails,
+Every copy and the top meet the 3% on both rails. The worst figure is
+``u_tile1`` on VDD at 1.209%, and the top's own worst is VSS at 1.152%, at
+``clock_branch_east_buffer`` in the band. In release 1.0 (run 102) the top's
+own VSS was the worst at 1.794%, in the southwest corner rows, and in run 087
+the top's VDD at 1.909%. Each level also stays within its own share at 1.25
+times: the tile at 0.27% against 0.625%, the top at 1.152% against 2.375%. The script fails,
 with a FAIL line, on a missing file, a line that it can't read, a copy
 without a node or a power, a layout that does not match the run, and any
 figure over 3%. Its bad-input cases are in ``tests/cases/ir_maps`` and run
@@ -308,28 +306,28 @@ the tiles are grey with the top's drop at their pins marked at the pin node,
 the port strips (three rows each) are drawn as marks along the die edges, the
 dashed box is the band with its wiring strip, the triangles are the trunk
 and tap buffers built by hand and the diamonds the 24 tree buffers that draw
-the most. The circles number the hot spots of runs 102 and 098 as in the
-tables below.
+the most. The circles number the hot spots of runs 128 and 125 in the
+order of the script's list.
 
 .. figure:: img/ir_cluster_VDD.png
    :width: 100%
 
-   VDD of the top, sign-off run 116 (release 1.0; run 102 gave the same map).
+   VDD of the top, sign-off run 128 (release 1.1).
 
 .. figure:: img/ir_cluster_VSS.png
    :width: 100%
 
-   VSS of the top, sign-off run 116 (release 1.0; run 102 gave the same map).
+   VSS of the top, sign-off run 128 (release 1.1).
 
 .. figure:: img/ir_tile_VDD.png
    :width: 70%
 
-   VDD of the tile, sign-off run 098.
+   VDD of the tile, sign-off run 125 (the same as run 098).
 
 .. figure:: img/ir_tile_VSS.png
    :width: 70%
 
-   VSS of the tile, sign-off run 098.
+   VSS of the tile, sign-off run 125 (the same as run 098).
 
 Hot spots
 ---------
@@ -448,7 +446,7 @@ placement and clock tree, so the cells differ.
      - As VSS 5.
      - 6.04
 
-Run 102 has three hot spots at the top, at or above 7.02 mV on VDD and
+Run 102, the layout of release 1.0, had three hot spots at the top, at or above 7.02 mV on VDD and
 9.42 mV on VSS. None of them has a fix.
 
 .. list-table:: Hot spots of the top, sign-off run 102
@@ -510,6 +508,65 @@ column and end buffers along the band read 3.6 to 5.4 mV on VSS and 3.6 to
 VSS. Towards the northeast tile the drop falls: ``clock_u_tile7_buffer``
 reads 3.16 mV on VDD and 3.09 mV on VSS, and ``u_tile7``'s pins 3.96 and
 3.71 mV.
+
+Release 1.1 (run 128) has 13 hot spots at the top on VDD and 18 on VSS, and
+the worst of each rail is 8.02 mV on VDD and 8.06 mV on VSS, against 9.36 and 12.56 mV in run 102. The new placement moved
+the load in the band and the west channel, and no grid change was made. The
+table gives the three worst of each rail, as the script numbers them, and
+the west channel spot that took the place of the corner rows.
+
+.. list-table:: Hot spots of the top, sign-off run 128 (release 1.1)
+   :header-rows: 1
+   :widths: 7 10 14 7 54 8
+
+   * - spot
+     - x, y (µm)
+     - place
+     - mV
+     - what is there
+     - fix
+   * - VDD 1
+     - 2.4, 145.8
+     - band, wiring strip, west end
+     - 8.02
+     - ``clock_trunk1_buffer`` (31.7 µW); mesh port 0's receiver (218 µW), hold buffers (120 µW) and repair buffers (63 µW) within 10 µm; the rail ends 2.0 µm unfed west of its first stack. VDD 1 of run 102 (9.36 mV) moved here from the south cell strip
+     - open
+   * - VDD 2
+     - 43.3, 182.5
+     - band, north cell strip, ``u_tile4``'s column
+     - 7.90
+     - ``clock_band0_north_buffer`` with its delay buffers; repair buffers (182 µW) and mesh port 1's receiver (160 µW) within 10 µm. VDD 2 of run 102 (7.09 mV), grown
+     - open
+   * - VDD 3
+     - 6.4, 133.9
+     - band, south cell strip, west end
+     - 7.87
+     - repair buffers (371 µW), mesh port 0's receiver (388 µW) and hold buffers (251 µW) within 10 µm
+     - open
+   * - VSS 1
+     - 421.7, 145.5
+     - band, south cell strip, between ``u_tile3`` and ``u_tile2``
+     - 8.06
+     - ``clock_branch_east_buffer`` (42.7 µW) and 25 tree buffers (120 µW) within 10 µm; stacks 5.4 µm apart
+     - open
+   * - VSS 2
+     - 2.6, 0.3
+     - south port strip, west end
+     - 7.69
+     - ``clock_trunk0_buffer`` (30.4 µW) beside the register port; the rail ends 4.7 µm unfed west of its first stack
+     - open
+   * - VSS 3
+     - 41.8, 182.3
+     - band, north cell strip, ``u_tile4``'s column
+     - 7.63
+     - a delay buffer of the band-0 north root; repair buffers (161 µW) and mesh port 1's receiver (152 µW) within 10 µm; the same place as VDD 2
+     - open
+   * - VSS 5
+     - 1.4, 30.5
+     - west channel, beside ``u_tile0``
+     - 7.55
+     - repair buffers (232 µW) and port buffers (92 µW) within 10 µm; the rail ends 4.7 µm unfed. VSS 1 of run 102 (12.56 mV) in the corner rows south of it is no longer a hot spot
+     - open
 
 The tile's grid has not changed since run 038. Run 098 is a new RTL and
 placement, so its hot spots do not match those of run 085, and none was
